@@ -1,0 +1,146 @@
+Nantahala-DQL design review
+===========================
+
+The plan was reviewed before any design work by reading it against the
+requirements and working concrete cases through it by hand and in small cycle
+models. A second reading of the plan added cases 12 and 13. Each row gives the
+failing case, its severity, the fix (or the reason for none) and the test or run
+that covers it. The runs named here are the testbench runs listed in the plan's
+section Verification and the records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 1
+     - The window asked for the next line only when the current lines would not
+       cover one row, yet a read takes two cycles, so two reads must be in
+       flight. Untransposed INT4 at base 0 gave two rows in three cycles, and
+       aligned INT8 one row in two.
+     - high
+     - The window requests when the occupancy after this cycle's advance plus
+       every line in flight will not cover the next two rows.
+     - ``workload`` (sustained interval figure over aligned and misaligned
+       fragments of every format)
+   * - 2
+     - A stall decided in the same cycle let a bank read that was already in
+       flight land over a corner-turn column, window line or row scale that had
+       not been read. Transposed INT8 with ``op_ready`` low for one cycle lost
+       column 3 of the next block.
+     - high
+     - The advance is decided a cycle ahead from the skid occupancy and the
+       operand skid has three entries, so every read knows when it is issued
+       whether its landing place frees.
+     - ``backpressure`` (random ``op_ready`` in every format, orientation and
+       alignment, bit-exact)
+   * - 3
+     - A transposed INT4 super-row was written half a super-row a cycle from two
+       banks, 16 cycles a block, while an INT8 block frees its columns in 8, so
+       64 rows took 72 cycles when formats alternated.
+     - high
+     - An INT4 or FP4 super-row is four rows at a stride of two, written in one
+       cycle from four banks, with a fixed lane permutation by format on the
+       column read.
+     - ``workload`` and ``review`` (back-to-back transposed fragments
+       alternating every format, no empty cycle)
+   * - 4
+     - An INT8 fragment at a word offset spans one line more than its rows, and
+       reading one line pair a cycle cost a cycle at every fragment start.
+     - medium
+     - The read that opens a fragment fetches three consecutive lines, which
+       always lie in three banks, and the window counts occupancy in lines.
+     - ``workload`` (back-to-back misaligned fragments; first-row latency at
+       each alignment)
+   * - 5
+     - The 2 Kbit corner-turn keeps 64 of each line's 128 bits, so each line was
+       read twice and transposed INT8 kept all four banks busy; a fill of the
+       idle tile made no progress during it.
+     - medium
+     - The high half of each line read for an even segment is kept in a 2 Kbit
+       holding buffer and written as the odd segment, so each line is read once
+       and half the bank cycles stay free (same fix as case 12).
+     - ``review`` (fill beats accepted during a transposed INT8 fragment, as a
+       figure, and the fill completing)
+   * - 6
+     - The fill-to-read interlock watched code lines only. A final scale beat
+       accepted at edge F and a transposed descriptor for that tile accepted at
+       F+1 read stale scales.
+     - medium
+     - A descriptor waits at the queue head while any fill stage (input
+       register, write buffer, scale packer) holds data of its tile, and a scale
+       beat stays pending until its fourth word is written.
+     - ``fill_race`` (fills ending on code and on scale beats, descriptor in the
+       same and the next cycle)
+   * - 7
+     - An asynchronous reset could drop a ready output inside the neighbour's
+       input window, so the neighbour counted a beat that the reset discarded.
+     - high
+     - Each reset is asserted and released synchronously, and the handshake
+       outputs are forced low from the synchronized reset and timed against the
+       port budgets.
+     - reset runs (assertion in each phase of a transfer); the four-state
+       simulation
+   * - 8
+     - After an even number of configuration writes both toggles were 0, so a
+       core reset alone left the core on default settings while the ring read
+       back programmed values; a ring reset alone failed the other way.
+     - high
+     - The end of either reset forces a full transfer, and ``desc_ready`` and
+       ``fill_ready`` stay low after a core reset until the copy has landed.
+     - reset runs (each reset alone after an even and an odd number of writes,
+       with an access in the first cycle after reset)
+   * - 9
+     - The core was sized from the synthesized cell area, which already gave
+       54.9% at placement and 57 to 62% after the kit's usual growth.
+     - high
+     - The outline is derived from the routed cell area of the first full pass
+       and fixed at RTL freeze; the trial uses 140 x 210 um.
+     - the floorplan check in CI and the utilization script at freeze
+   * - 10
+     - A hand-built clock trunk makes the tree builder treat the tap nets
+       separately, and the gated branches then go unbalanced (84 ps of skew with
+       72 gates on this kit).
+     - high
+     - The tree builder starts at the corner pin, with clock wires on M5 and M6,
+       coarse clock gates, and the SRAM clock pins hung on the register tree
+       after the tree is built.
+     - the skew and insertion-delay script at every corner; the sign-off clock
+       check
+   * - 11
+     - With 12 um channels the logic east of the macros would sit at 61 to 69%
+       after growth, above the placer's target density.
+     - medium
+     - 6 um channels at the pin edges and the larger outline of case 9.
+     - density and congestion maps of the trial placement (runs/)
+   * - --
+     - The loop ends on the SRAMs' chip enable and address pins, whose 50 ps hold
+       needs two to five buffers, so its margin is smaller than first shown.
+     - note
+     - The loop's registers are placed at the banks' pin edge, and the plan
+       states the margin (section Budgets).
+     - placed timing of the loop (runs/)
+   * - 12
+     - A transposed INT8 tile read four times in a row read every line twice and
+       kept every bank busy for 1,024 cycles, so the fill of the other tile
+       stopped and the operand port idled for about 500 cycles at each tile
+       change.
+     - high
+     - The holding buffer of case 5: each line is read once, and the fill of
+       the other tile gets half the bank cycles during the fragment.
+     - ``review`` (tile B filled during four transposed INT8 passes over tile
+       A; idle cycles at the switch, as a figure)
+   * - 13
+     - An untransposed INT8 fragment reads two banks every cycle, so a
+       super-row that needed four banks in one cycle could not be preloaded, and
+       a queued transposed INT8 fragment started seven cycles late.
+     - high
+     - Corner-turn and holding-buffer writes have an enable per stored row, so
+       the next transposed fragment is preloaded line by line from the banks that
+       the current fragment leaves free.
+     - ``review`` (untransposed INT8 followed by transposed INT8 on the other
+       tile; empty operand cycles between them, as a figure)

@@ -1,0 +1,229 @@
+Nantahala-DQL interface
+=======================
+
+Nantahala-DQL has four interfaces: a fill port that writes packed codes and
+scales into the weight buffer, a descriptor port that names a fragment of a
+resident tile, an operand port that returns the dequantized rows, and an 8-bit
+register ring on its own clock. This note gives what is seen at the ports and
+registers, fully enough to build a testbench from. The internal pipeline is in
+the plan.
+
+Clocks, resets and test
+-----------------------
+
+=============  ===  =====  =====================================================
+Port           Dir  Width  Function
+=============  ===  =====  =====================================================
+``clk``        in   1      core clock, 937.5 ps (southwest corner pin)
+``rst_n``      in   1      core reset, active low, asynchronous at the pin
+``ring_clk``   in   1      ring clock, 5 ns, asynchronous to ``clk``
+``ring_rst_n`` in   1      ring reset, active low, asynchronous at the pin
+``scan_en``    in   1      scan shift enable; 0 in functional mode
+``test_mode``  in   1      bypasses the reset synchronizers; 0 in functional mode
+``scan_in``    in   16     scan chain inputs (chain 15 is the ring domain)
+``scan_out``   out  16     scan chain outputs, driven low until scan insertion
+=============  ===  =====  =====================================================
+
+Fill port
+---------
+
+=============== === ===== ====================================================
+Port            Dir Width Function
+=============== === ===== ====================================================
+``fill_valid``  in  1     a beat is offered
+``fill_ready``  out 1     the beat is taken at the rising edge where both are 1
+``fill_data``   in  128   one code line, or eight scales
+``fill_addr``   in  10    bit 9 is the tile; see below
+``fill_scale``  in  1     0 for a code line, 1 for a scale beat
+=============== === ===== ====================================================
+
+A code beat (``fill_scale`` = 0) writes ``fill_data`` to line ``fill_addr[8:0]``
+of tile ``fill_addr[9]``. A tile has 512 lines of 128 bits, so it holds 2,048
+32-bit words. Word ``w`` of a tile is bits ``[32*(w%4)+31 : 32*(w%4)]`` of line
+``w/4``.
+
+A scale beat (``fill_scale`` = 1) writes eight BF16 scales: scale ``8*b + j`` of
+tile ``fill_addr[9]`` gets ``fill_data[16j+15:16j]``, where ``b`` is
+``fill_addr[5:0]``. Bits ``fill_addr[8:6]`` are ignored. A tile has 512 scales.
+
+The port takes at most one beat a cycle. ``fill_ready`` is low while the core
+is in reset, until the ring's configuration has landed after a core reset, while
+``MODE.FILL_EN`` is 0, and while the write buffer holds as many beats as the
+fill credit allows.
+
+Descriptor port
+---------------
+
+=================== === ===== ==============================================
+Port                Dir Width Function
+=================== === ===== ==============================================
+``desc_valid``      in  1     a descriptor is offered
+``desc_ready``      out 1     taken at the rising edge where both are 1
+``desc_tile``       in  1     tile to read
+``desc_base``       in  11    first word of the fragment within the tile
+``desc_format``     in  2     0 INT4, 1 FP4 (E2M1), 2 INT8, 3 INT8
+``desc_width``      in  9     N - 1, where N is the stored rows per K group
+``desc_groups``     in  9     G - 1, where G is the number of K groups
+``desc_transpose``  in  1     1 for a transposed load
+``desc_scale_base`` in  9     scale index of the fragment's first stored row
+``desc_tag``        in  8     returned on ``op_tag`` with every row
+=================== === ===== ==============================================
+
+A stored row holds 32 codes along K and is one scale group. It is ``R`` words
+long, with ``R`` = 4 for INT4 and FP4 and ``R`` = 8 for INT8. Stored row ``s``
+of a fragment starts at word ``(desc_base + s*R) mod 2048`` of the tile, and
+its scale is scale ``(desc_scale_base + s) mod 512`` of the tile. Code ``j`` of
+a stored row is bits ``[4j+3:4j]`` (INT4, FP4) or ``[8j+7:8j]`` (INT8) of the
+row, where bit ``b`` of the row is bit ``b%32`` of the row's word ``b/32``. The
+fragment holds ``N*G`` stored rows, group-major, so stored row ``s = g*N + n``
+is column ``n`` of group ``g``.
+
+Untransposed (``desc_transpose`` = 0), each stored row gives one operand row,
+in stored order, ``N*G`` rows in all. Lane ``j`` carries code ``j`` times the
+row's scale. ``desc_base`` may be any word.
+
+Transposed (``desc_transpose`` = 1), the two low bits of ``desc_base`` are
+ignored, so the fragment starts on a line. Each group is taken in blocks of 32
+columns, ``B = ceil(N/32)`` blocks a group. Block ``b`` of group ``g`` gives 32
+operand rows, ``k`` = 0 to 31 in order, and lane ``l`` of row ``k`` carries code
+``k`` of stored row ``g*N + 32b + l`` times that row's scale. A lane with
+``32b + l >= N`` carries +0.0 (``16'h0000``). The fragment gives ``G*B*32``
+rows, group by group and block by block.
+
+The port is low while the core is in reset, until the ring's configuration has
+landed after a core reset, while ``MODE.DESC_EN`` is 0, and while the queue
+holds as many descriptors as the descriptor credit allows. The queue has four
+entries.
+
+Operand port
+------------
+
+============ === ===== ========================================================
+Port         Dir Width Function
+============ === ===== ========================================================
+``op_valid`` out 1     a row is offered
+``op_ready`` in  1     the row is taken at the rising edge where both are 1
+``op_data``  out 512   lane ``i`` in bits ``[16i+15:16i]``, BF16
+``op_tag``   out 8     the descriptor's tag
+``op_last``  out 1     1 on the descriptor's last row
+============ === ===== ========================================================
+
+Rows leave in descriptor order, and in the order given above within a
+descriptor. ``op_valid`` is low while the core is in reset. Once offered, a row
+and its tag stay on the port until taken.
+
+Numerics
+--------
+
+Every lane computes ``code x scale`` rounded to BF16, exactly as the plan's
+section Numerics defines it.
+
+Ordering where requests meet
+----------------------------
+
+=============================================== ==============================================
+Case                                            Outcome
+=============================================== ==============================================
+two fills to one line or scale                  written in acceptance order; the later wins
+fill and descriptor read on one bank            the read goes first and the fill waits; data
+                                                follow the rows below
+fill beat of tile T accepted at or before the   the descriptor reads the beat's data
+edge that accepts a descriptor of tile T        (same edge included)
+fill beat of tile T accepted after a descriptor each line the descriptor reads is either old or
+of tile T and before the descriptor's last row  new, and each pair of scales ``2i``, ``2i+1``
+is taken                                        is either old or new; the order is free
+fill of the other tile                          no effect on the descriptor
+fill and descriptor accepted in one cycle       as the third row: the descriptor sees the fill
+ring write to ``MODE`` or ``CREDIT`` while a    the new value is sent once the transfer in
+copy to the core is in flight                   flight has landed; reads return it at once
+``SNAP`` written while a snapshot is in flight  the write is ignored
+snapshot against rows that transfer in the      the counters are copied at one ``clk`` edge;
+same cycles                                     which rows fall before it is free
+=============================================== ==============================================
+
+Register ring
+-------------
+
+================== === ===== ==================================================
+Port               Dir Width Function
+================== === ===== ==================================================
+``ring_in_valid``  in  1     a ring byte is present
+``ring_in_data``   in  8     the byte
+``ring_out_valid`` out 1     a byte passed on, one ``ring_clk`` cycle later
+``ring_out_data``  out 8     the byte passed on
+================== === ===== ==================================================
+
+The ring carries packets of three bytes: ``HOP``, ``CMD`` and ``DATA``. Bytes may
+be separated by idle cycles. Every node passes every byte on one ``ring_clk``
+cycle later. A node decrements a nonzero ``HOP``, so the packet is served by the
+node that sees ``HOP`` = 0 with ``CMD.SERVED`` = 0. The serving node sets
+``SERVED``. For a write it stores ``DATA`` in the register, and for a read it
+replaces ``DATA`` with the register's value. Other nodes pass ``CMD`` and
+``DATA`` unchanged. The first valid byte after a ring reset is a ``HOP`` byte.
+
+=========  ====  ==================================================================
+CMD bits   Name  Function
+=========  ====  ==================================================================
+7          WRITE 1 for a write, 0 for a read
+6          SERVED set by the node that served the packet
+5          --    passed unchanged
+4:0        ADDR  register address
+=========  ====  ==================================================================
+
+=======  ===========  ====  =======  ==============================================
+Address  Register     Type  Reset    Function
+=======  ===========  ====  =======  ==============================================
+0x00     ``ID``       RO    0xD1     block identifier
+0x01     ``MODE``     RW    0x07     bit 0 ``DESC_EN``, bit 1 ``FILL_EN``,
+                                     bit 2 ``COUNT_EN``; bits 7:3 read 0
+0x02     ``CREDIT``   RW    0x0F     bits 1:0 descriptor credit minus one (1 to 4
+                                     queue entries), bits 3:2 fill credit minus
+                                     one (1 to 4 write-buffer beats); bits 7:4 read 0
+0x03     ``SNAP``     RW    0x00     a write requests a snapshot of the counters;
+                                     bit 0 reads 1 while one is in flight
+0x04-07  ``ROWS``     RO    0        snapshot of the row counter, byte 0 at 0x04
+0x08-0B  ``STALLS``   RO    0        snapshot of the stall counter, byte 0 at 0x08
+others   --           --    0        read 0, writes ignored
+=======  ===========  ====  =======  ==============================================
+
+The row counter counts rows taken on the operand port, and the stall counter
+counts ``clk`` cycles with ``op_valid`` = 1 and ``op_ready`` = 0. Both count while
+``COUNT_EN`` is 1, wrap at 2^32 and clear with the core reset. ``MODE`` and
+``CREDIT`` take effect in the core a few cycles after the write, once their
+copy lands. Writes to read-only registers are ignored.
+
+Resets
+------
+
+Each reset is synchronized to its own clock, so it takes effect two or three
+edges after the pin changes, and the handshake outputs are forced low from the
+synchronized reset.
+
+A core reset alone (``rst_n``) clears the descriptor queue, the fill stages,
+the pipeline, the operand skid, the counters and the core's copies of ``MODE``
+and ``CREDIT``. Rows in flight are lost, and a fill beat that was taken but not
+yet written leaves its line (or scale pair) either old or new. The rest of the
+weight buffer and scale table is kept. ``fill_ready`` and ``desc_ready`` stay low
+after the reset until the ring has sent its registers again and the copy has
+landed, which takes about four ``ring_clk`` cycles. A snapshot in flight
+completes with the counters' value after the reset. The ring keeps its
+registers.
+
+A ring reset alone (``ring_rst_n``) returns the ring registers to their reset
+values, drops a packet in progress and holds ``ring_out_valid`` low. The core
+runs on with its copies until the reset values have been sent and have landed.
+
+=============== =============================================== ==============================
+Reset           Minimum low time                                Reason
+=============== =============================================== ==============================
+``rst_n``       4 ``clk`` cycles and 4 ``ring_clk`` cycles       2 ``clk`` edges to synchronize
+                                                                and 1 to clear; the ring must
+                                                                sample the core's reset flag
+                                                                low through its 2-flop
+                                                                synchronizer to send again
+``ring_rst_n``  4 ``ring_clk`` cycles                           2 edges to synchronize and 1
+                                                                to clear, with one to spare
+=============== =============================================== ==============================
+
+Both clocks must run during either reset. A reset shorter than this may leave
+the other domain without a fresh copy.
