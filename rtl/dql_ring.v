@@ -1,0 +1,366 @@
+// Register ring node, its registers and the crossings to and from the core clock.
+module dql_ring (
+    input  wire       ring_clk,
+    input  wire       ring_reset,
+    input  wire       ring_in_valid,
+    input  wire [7:0] ring_in_data,
+    output wire       ring_out_valid,
+    output wire [7:0] ring_out_data,
+    input  wire       clk,
+    input  wire       core_reset,
+    input  wire       scan_en,
+    input  wire       row_taken,
+    input  wire       row_stalled,
+    output wire       config_landed,
+    output wire       desc_enable,
+    output wire       fill_enable,
+    output wire [2:0] desc_credit,
+    output wire [2:0] fill_credit
+);
+
+    localparam [1:0] PHASE_HOP  = 2'd0;
+    localparam [1:0] PHASE_CMD  = 2'd1;
+    localparam [1:0] PHASE_DATA = 2'd2;
+
+    localparam [4:0] ADDRESS_ID     = 5'h00;
+    localparam [4:0] ADDRESS_MODE   = 5'h01;
+    localparam [4:0] ADDRESS_CREDIT = 5'h02;
+    localparam [4:0] ADDRESS_SNAP   = 5'h03;
+
+    localparam [8:0] CONFIG_RESET = {3'b111, 3'd4, 3'd4};     // MODE 0x07, CREDIT 0x0F
+
+    // PACKET PARSING
+    reg  [1:0] phase;
+    reg        hop_zero;
+    reg        serve;
+    reg        serve_write;
+    reg  [4:0] serve_address;
+    wire       byte_hop;
+    wire       byte_cmd;
+    wire       byte_data;
+    wire       serve_now;
+    wire       write_strobe;
+
+    assign byte_hop     = ring_in_valid && (phase == PHASE_HOP);
+    assign byte_cmd     = ring_in_valid && (phase == PHASE_CMD);
+    assign byte_data    = ring_in_valid && (phase == PHASE_DATA);
+    assign serve_now    = hop_zero && !ring_in_data[6];
+    assign write_strobe = byte_data && serve && serve_write;
+
+    always @(posedge ring_clk) begin
+        if (ring_reset) begin
+            phase         <= PHASE_HOP;
+            hop_zero      <= 1'b0;
+            serve         <= 1'b0;
+            serve_write   <= 1'b0;
+            serve_address <= 5'd0;
+        end else begin
+            if (byte_hop) begin
+                phase    <= PHASE_CMD;
+                hop_zero <= (ring_in_data == 8'd0);
+            end
+            if (byte_cmd) begin
+                phase         <= PHASE_DATA;
+                serve         <= serve_now;
+                serve_write   <= ring_in_data[7];
+                serve_address <= ring_in_data[4:0];
+            end
+            if (byte_data) begin
+                phase <= PHASE_HOP;
+            end
+        end
+    end
+
+    // REGISTERS
+    reg  [2:0]  mode;
+    reg  [3:0]  credit;
+    reg  [31:0] ring_rows;
+    reg  [31:0] ring_stalls;
+    wire        snap_in_flight;
+    reg  [7:0]  read_value;
+    wire        write_mode;
+    wire        write_credit;
+    wire        write_snap;
+
+    assign write_mode   = write_strobe && (serve_address == ADDRESS_MODE);
+    assign write_credit = write_strobe && (serve_address == ADDRESS_CREDIT);
+    assign write_snap   = write_strobe && (serve_address == ADDRESS_SNAP);
+
+    always @(posedge ring_clk) begin
+        if (ring_reset) begin
+            mode   <= 3'b111;
+            credit <= 4'hF;
+        end else begin
+            if (write_mode) begin
+                mode <= ring_in_data[2:0];
+            end
+            if (write_credit) begin
+                credit <= ring_in_data[3:0];
+            end
+        end
+    end
+
+    always @(*) begin
+        case (serve_address)
+            ADDRESS_ID:     read_value = 8'hD1;
+            ADDRESS_MODE:   read_value = {5'd0, mode};
+            ADDRESS_CREDIT: read_value = {4'd0, credit};
+            ADDRESS_SNAP:   read_value = {7'd0, snap_in_flight};
+            5'h04:          read_value = ring_rows[7:0];
+            5'h05:          read_value = ring_rows[15:8];
+            5'h06:          read_value = ring_rows[23:16];
+            5'h07:          read_value = ring_rows[31:24];
+            5'h08:          read_value = ring_stalls[7:0];
+            5'h09:          read_value = ring_stalls[15:8];
+            5'h0A:          read_value = ring_stalls[23:16];
+            5'h0B:          read_value = ring_stalls[31:24];
+            default:        read_value = 8'd0;
+        endcase
+    end
+
+    // RING OUTPUT
+    reg  [7:0] out_byte;
+    reg        out_valid;
+    reg  [7:0] out_data;
+
+    always @(*) begin
+        if (phase == PHASE_HOP) begin
+            out_byte = (ring_in_data == 8'd0) ? 8'd0 : ring_in_data - 8'd1;
+        end else if (phase == PHASE_CMD) begin
+            out_byte = {ring_in_data[7], ring_in_data[6] | serve_now, ring_in_data[5:0]};
+        end else if (serve && !serve_write) begin
+            out_byte = read_value;
+        end else begin
+            out_byte = ring_in_data;
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (ring_reset) begin
+            out_valid <= 1'b0;
+        end else begin
+            out_valid <= ring_in_valid;
+        end
+        out_data <= out_byte;
+    end
+
+    assign ring_out_valid = out_valid & !ring_reset;
+    assign ring_out_data  = out_data;
+
+    // CONFIGURATION TRANSFER, RING SIDE
+    // The held copy changes only while no transfer is in flight, and always with a request toggle.
+    // A transfer is forced when the ring reset ends and when the core is seen to leave its reset.
+    reg  [8:0] config_hold;         // {mode, fill credit, descriptor credit}
+    reg        config_request;
+    reg        config_pending;
+    reg        core_alive_seen;
+    wire       config_ack_sync;
+    wire       core_alive_sync;
+    wire       config_in_flight;
+    wire       config_start;
+    wire       core_alive_rise;
+    wire [2:0] desc_credit_ring;
+    wire [2:0] fill_credit_ring;
+
+    assign config_in_flight = config_request ^ config_ack_sync;
+    assign config_start     = config_pending && !config_in_flight;
+    assign core_alive_rise  = core_alive_sync && !core_alive_seen;
+    assign desc_credit_ring = {1'b0, credit[1:0]} + 3'd1;
+    assign fill_credit_ring = {1'b0, credit[3:2]} + 3'd1;
+
+    always @(posedge ring_clk) begin
+        if (ring_reset) begin
+            config_hold     <= CONFIG_RESET;
+            config_request  <= 1'b0;
+            config_pending  <= 1'b1;
+            core_alive_seen <= 1'b1;
+        end else begin
+            if (config_start) begin
+                config_hold    <= {mode, fill_credit_ring, desc_credit_ring};
+                config_request <= !config_request;
+            end
+            config_pending  <= write_mode || write_credit || core_alive_rise || (config_pending && !config_start);
+            core_alive_seen <= core_alive_sync;
+        end
+    end
+
+    // SNAPSHOT, RING SIDE
+    reg  snap_request;
+    reg  snap_ack_seen;
+    wire snap_ack_sync;
+    wire snap_copy;
+    wire snap_copy_clk;
+
+    assign snap_in_flight = snap_request ^ snap_ack_seen;
+    assign snap_copy      = snap_ack_sync ^ snap_ack_seen;
+
+    always @(posedge ring_clk) begin
+        if (ring_reset) begin
+            snap_request  <= 1'b0;
+            snap_ack_seen <= 1'b0;
+        end else begin
+            if (write_snap && !snap_in_flight) begin
+                snap_request <= !snap_request;
+            end
+            snap_ack_seen <= snap_ack_sync;
+        end
+    end
+
+    dql_clock_gate u_snap_copy_gate (
+        .clk         (ring_clk),
+        .enable      (snap_copy | ring_reset),
+        .test_enable (scan_en),
+        .gated_clk   (snap_copy_clk)
+    );
+
+    // ROWS and STALLS take the core's held snapshot only once its acknowledge has passed the synchronizer,
+    // so the held value has been stable for at least one ring period.
+    reg [31:0] snap_hold_rows;
+    reg [31:0] snap_hold_stalls;
+
+    always @(posedge snap_copy_clk) begin
+        if (ring_reset) begin
+            ring_rows   <= 32'd0;
+            ring_stalls <= 32'd0;
+        end else begin
+            ring_rows   <= snap_hold_rows;
+            ring_stalls <= snap_hold_stalls;
+        end
+    end
+
+    // CROSSINGS INTO THE RING DOMAIN
+    wire config_ack;
+    wire snap_ack;
+    reg  core_alive;
+
+    dql_sync u_config_ack_sync (
+        .clk      (ring_clk),
+        .data_in  (config_ack),
+        .data_out (config_ack_sync)
+    );
+
+    dql_sync u_snap_ack_sync (
+        .clk      (ring_clk),
+        .data_in  (snap_ack),
+        .data_out (snap_ack_sync)
+    );
+
+    dql_sync u_core_alive_sync (
+        .clk      (ring_clk),
+        .data_in  (core_alive),
+        .data_out (core_alive_sync)
+    );
+
+    // CROSSINGS INTO THE CORE DOMAIN
+    wire config_request_sync;
+    wire snap_request_sync;
+
+    dql_sync u_config_request_sync (
+        .clk      (clk),
+        .data_in  (config_request),
+        .data_out (config_request_sync)
+    );
+
+    dql_sync u_snap_request_sync (
+        .clk      (clk),
+        .data_in  (snap_request),
+        .data_out (snap_request_sync)
+    );
+
+    // CONFIGURATION TRANSFER, CORE SIDE
+    // The acknowledge follows the request with no reset, so a core reset starts no transfer of its own.
+    // A copy that arrives during a core reset is dropped, and the forced transfer after it supplies the values.
+    reg       config_ack_reg;
+    reg [2:0] core_mode;
+    reg [2:0] core_credit_desc;
+    reg [2:0] core_credit_fill;
+    reg       config_landed_reg;
+    wire      config_take;
+
+    assign config_take = config_request_sync ^ config_ack_reg;
+
+    always @(posedge clk) begin
+        config_ack_reg <= config_request_sync;
+    end
+
+    always @(posedge clk) begin
+        core_alive <= !core_reset;
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            core_mode         <= 3'b000;
+            core_credit_desc  <= 3'd1;
+            core_credit_fill  <= 3'd1;
+            config_landed_reg <= 1'b0;
+        end else if (config_take) begin
+            core_mode         <= config_hold[8:6];
+            core_credit_fill  <= config_hold[5:3];
+            core_credit_desc  <= config_hold[2:0];
+            config_landed_reg <= 1'b1;
+        end
+    end
+
+    assign config_ack    = config_ack_reg;
+    assign config_landed = config_landed_reg;
+    assign desc_enable   = core_mode[0];
+    assign fill_enable   = core_mode[1];
+    assign desc_credit   = core_credit_desc;
+    assign fill_credit   = core_credit_fill;
+
+    // COUNTERS
+    reg        taken_reg;
+    reg        stalled_reg;
+    reg [31:0] rows_count;
+    reg [31:0] stalls_count;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            taken_reg    <= 1'b0;
+            stalled_reg  <= 1'b0;
+            rows_count   <= 32'd0;
+            stalls_count <= 32'd0;
+        end else begin
+            taken_reg   <= row_taken;
+            stalled_reg <= row_stalled;
+            if (taken_reg && core_mode[2]) begin
+                rows_count <= rows_count + 32'd1;
+            end
+            if (stalled_reg && core_mode[2]) begin
+                stalls_count <= stalls_count + 32'd1;
+            end
+        end
+    end
+
+    // SNAPSHOT, CORE SIDE
+    // The acknowledge follows the request like the configuration one. A request seen during a core reset
+    // is answered with zero, the counters' value after the reset.
+    reg  snap_ack_reg;
+    wire snap_take;
+    wire snap_take_clk;
+
+    assign snap_take = snap_request_sync ^ snap_ack_reg;
+    assign snap_ack  = snap_ack_reg;
+
+    always @(posedge clk) begin
+        snap_ack_reg <= snap_request_sync;
+    end
+
+    dql_clock_gate u_snap_take_gate (
+        .clk         (clk),
+        .enable      (snap_take),
+        .test_enable (scan_en),
+        .gated_clk   (snap_take_clk)
+    );
+
+    always @(posedge snap_take_clk) begin
+        if (core_reset) begin
+            snap_hold_rows   <= 32'd0;
+            snap_hold_stalls <= 32'd0;
+        end else begin
+            snap_hold_rows   <= rows_count;
+            snap_hold_stalls <= stalls_count;
+        end
+    end
+
+endmodule
