@@ -46,10 +46,13 @@ A scale beat (``fill_scale`` = 1) writes eight BF16 scales: scale ``8*b + j`` of
 tile ``fill_addr[9]`` gets ``fill_data[16j+15:16j]``, where ``b`` is
 ``fill_addr[5:0]``. Bits ``fill_addr[8:6]`` are ignored. A tile has 512 scales.
 
-The port takes at most one beat a cycle. ``fill_ready`` is low while the core
-is in reset, until the ring's configuration has landed after a core reset, while
-``MODE.FILL_EN`` is 0, and while the write buffer holds as many beats as the
-fill credit allows.
+The port takes at most one beat a cycle, and at most one scale beat every four
+cycles, because a scale beat is written as four 32-bit words. ``fill_ready`` is
+low while the core is in reset, until the ring's configuration has landed after
+a core reset, while ``MODE.FILL_EN`` is 0, while the beats taken and not yet
+written (in the input register, the write buffer and the scale packer together)
+number as many as the fill credit allows, and while a scale beat waits for the
+packer. ``fill_ready`` does not depend on ``fill_valid`` in the same cycle.
 
 Descriptor port
 ---------------
@@ -90,10 +93,14 @@ operand rows, ``k`` = 0 to 31 in order, and lane ``l`` of row ``k`` carries code
 ``32b + l >= N`` carries +0.0 (``16'h0000``). The fragment gives ``G*B*32``
 rows, group by group and block by block.
 
-The port is low while the core is in reset, until the ring's configuration has
-landed after a core reset, while ``MODE.DESC_EN`` is 0, and while the queue
-holds as many descriptors as the descriptor credit allows. The queue has four
-entries.
+``desc_ready`` is low while the core is in reset, until the ring's configuration
+has landed after a core reset, while ``MODE.DESC_EN`` is 0, and while the queue
+holds as many descriptors as the descriptor credit allows. It does not depend on
+``desc_valid`` in the same cycle. The queue has four entries, and a descriptor
+leaves it when its engine starts it. Each engine holds the descriptors it has
+started, so with the operand port stalled the block can take a few more
+descriptors than the credit (at most two more for each engine). Clearing ``DESC_EN`` stops only acceptance; queued
+descriptors still run.
 
 Operand port
 ------------
@@ -109,8 +116,9 @@ Port         Dir Width Function
 ============ === ===== ========================================================
 
 Rows leave in descriptor order, and in the order given above within a
-descriptor. ``op_valid`` is low while the core is in reset. Once offered, a row
-and its tag stay on the port until taken.
+descriptor. ``op_valid`` is low while the core is in reset, and ``op_last`` is
+low whenever ``op_valid`` is. Once offered, a row and its tag stay on the port
+until taken or until a core reset discards them.
 
 Numerics
 --------
@@ -159,7 +167,9 @@ cycle later. A node decrements a nonzero ``HOP``, so the packet is served by the
 node that sees ``HOP`` = 0 with ``CMD.SERVED`` = 0. The serving node sets
 ``SERVED``. For a write it stores ``DATA`` in the register, and for a read it
 replaces ``DATA`` with the register's value. Other nodes pass ``CMD`` and
-``DATA`` unchanged. The first valid byte after a ring reset is a ``HOP`` byte.
+``DATA`` unchanged. The serving node passes a write's ``DATA`` and ``CMD`` bit 5
+unchanged, and serves an unused address like any other (``SERVED`` set, read
+data 0). The first valid byte after a ring reset is a ``HOP`` byte.
 
 =========  ====  ==================================================================
 CMD bits   Name  Function
@@ -180,7 +190,8 @@ Address  Register     Type  Reset    Function
                                      queue entries), bits 3:2 fill credit minus
                                      one (1 to 4 write-buffer beats); bits 7:4 read 0
 0x03     ``SNAP``     RW    0x00     a write requests a snapshot of the counters;
-                                     bit 0 reads 1 while one is in flight
+                                     bit 0 reads 1 while one is in flight, bits
+                                     7:1 read 0
 0x04-07  ``ROWS``     RO    0        snapshot of the row counter, byte 0 at 0x04
 0x08-0B  ``STALLS``   RO    0        snapshot of the stall counter, byte 0 at 0x08
 others   --           --    0        read 0, writes ignored
@@ -189,15 +200,20 @@ others   --           --    0        read 0, writes ignored
 The row counter counts rows taken on the operand port, and the stall counter
 counts ``clk`` cycles with ``op_valid`` = 1 and ``op_ready`` = 0. Both count while
 ``COUNT_EN`` is 1, wrap at 2^32 and clear with the core reset. ``MODE`` and
-``CREDIT`` take effect in the core a few cycles after the write, once their
-copy lands. Writes to read-only registers are ignored.
+``CREDIT`` take effect in the core once their copy lands, within 6 ``ring_clk``
+cycles and 6 ``clk`` cycles after the ``DATA`` byte of the write enters the
+node. Writes to read-only registers are ignored.
 
 Resets
 ------
 
-Each reset is synchronized to its own clock, so it takes effect two or three
-edges after the pin changes, and the handshake outputs are forced low from the
-synchronized reset.
+Each reset is synchronized to its own clock by two flops. If ``rst_n`` is first
+sampled low at rising edge ``k`` of ``clk``, the core is in reset from edge
+``k+1``: ``fill_ready``, ``desc_ready`` and ``op_valid`` are low from then on, so
+no transfer happens at edge ``k+2`` or later. If ``rst_n`` is first sampled high
+at edge ``j``, the core leaves reset after edge ``j+1``. The ring reset behaves
+the same on ``ring_clk``, with ``ring_out_valid`` low from edge ``k+1``, and the
+node takes its first byte at edge ``j+2``.
 
 A core reset alone (``rst_n``) clears the descriptor queue, the fill stages,
 the pipeline, the operand skid, the counters and the core's copies of ``MODE``
@@ -205,13 +221,19 @@ and ``CREDIT``. Rows in flight are lost, and a fill beat that was taken but not
 yet written leaves its line (or scale pair) either old or new. The rest of the
 weight buffer and scale table is kept. ``fill_ready`` and ``desc_ready`` stay low
 after the reset until the ring has sent its registers again and the copy has
-landed, which takes about four ``ring_clk`` cycles. A snapshot in flight
+landed, within 8 ``ring_clk`` cycles and 6 ``clk`` cycles after the core leaves
+reset. A snapshot in flight
 completes with the counters' value after the reset. The ring keeps its
 registers.
 
 A ring reset alone (``ring_rst_n``) returns the ring registers to their reset
 values, drops a packet in progress and holds ``ring_out_valid`` low. The core
-runs on with its copies until the reset values have been sent and have landed.
+runs on with its copies of ``MODE`` and ``CREDIT`` until the reset values land.
+They land either at the start of the ring reset, when the reset ends a
+configuration transfer in the toggle's raised phase (after an odd number of
+transfers), or through the transfer forced when the ring reset ends; which one
+is free. Either way the core holds the reset values once the ring has left
+reset and that transfer has landed.
 
 =============== =============================================== ==============================
 Reset           Minimum low time                                Reason

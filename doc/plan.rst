@@ -210,21 +210,27 @@ column ``r`` frees, at the earliest on the same edge, so no second corner-turn i
 needed and a format change between segments needs no drain.
 
 When a line is read for an even segment, its low half goes to the corner-turn
-and its high half to the 2 Kbit holding buffer. The odd segment is written from
-the holding buffer without a bank access. Each line is therefore read once, and a
+and its high half to the 2 Kbit holding buffer. The odd segment moves from the
+holding buffer into the cells in one edge, the edge that reads the even
+segment's last column, when every cell is free, so it needs no bank access. Each line is therefore read once, and a
 transposed INT8 fragment uses the banks in half of its cycles (four banks in the
 write phase of each even segment, none in the odd one), which leaves room for
 fills of the other tile.
 
 Writes into the corner-turn and the holding buffer have an enable per stored
-row, so each landing line writes only its own row. While another fragment is
+row, so each landing line writes only its own row. Inside a cell the byte lanes
+are indexed by bank rather than by stored row, so that a line reaches its cells
+through one 2:1 multiplexer, and the column read rotates them back before the
+column register. While another fragment is
 current, the engine preloads its first segment from whatever banks are left
 free, one line at a time, and an untransposed-to-transposed change needs no
 empty operand cycle.
 
 The engine keeps two registers of 32 lane scales, one for the block being read
-and one for the next, which it fetches (16 or 17 words) while the current block
-streams. Lanes past N get code 0 and scale +0, which gives +0.0.
+and one for the next, which it fetches (always 17 words, so that the words end
+in the same place whatever the parity of the first index) while the current
+block streams. Lanes past N get code 0 and scale +0, which gives +0.0. The
+engine holds at most two descriptors that it has started and not finished.
 
 Arbitration and fills
 ~~~~~~~~~~~~~~~~~~~~~
@@ -400,3 +406,50 @@ The block is one level with no hardened partition: 50,000 cells and six macros
 route in about two hours, and a partition would add a second sign-off level,
 abstract views and a split of the IR-drop and port budgets without any reuse.
 There is therefore no hierarchy to time flat and no flat-timing script.
+
+Verification
+------------
+
+The reference model (``model/dql_model.py``) is written from this plan and the
+interface note. It computes every operand row of a fragment from the fill and
+descriptor streams, bit-exactly, and has unit checks of its own, among them every
+INT4 and FP4 code against BF16 products worked by hand. ``model/gen_cases.py``
+writes the vectors of each bench run to ``tests/cases/bench``, and
+``make cases-check`` regenerates them and compares.
+
+The self-checking testbench (``tb/nantahala_dql_tb.sv``) was written from the
+specification and the model, not from the RTL. It compares every row with the
+model and has a watchdog in every run.
+
+=================== ===========================================================
+Run                 Covers
+=================== ===========================================================
+``workload``        sustained stream of every format and orientation with
+                    format changes and two tile switches, ``op_ready`` high;
+                    first-row latency at each format and word alignment;
+                    figures ``sustained_interval_pct`` and
+                    ``first_row_latency_cycles``; activity for power
+``backpressure``    random ``op_ready`` in every format, orientation and
+                    alignment (two seeds); held rows stay on the port
+``race``            fills and descriptors of one tile in the same and the next
+                    cycle, ending on code and on scale beats; other-tile fills
+``partial``         partial blocks, several groups, every alignment, scale and
+                    tile wrap
+``numeric``         every INT4 and FP4 code, INT8 corners, every scale exponent
+``ring``            every register, hop counts, served packets, mode and credit
+                    effects, counters and snapshots
+``reset_core``,     each reset alone and both together in mid-traffic, at the
+``reset_ring``,     minimum length and longer, in each cycle of a configuration
+``reset_both``      transfer, with an access in the first cycle after each
+``review``          the review cases listed in the review table
+=================== ===========================================================
+
+Our own short checks, each shown to fail once on a bad input:
+
+* ``make xcheck``: a four-state Icarus simulation in which no control output is
+  unknown after both resets (``make xcheck-bad`` shows it failing without reset);
+* ``make check-floorplan``: the placed design held to the floorplan and scan
+  targets (``make check-floorplan-bad`` shows it failing on a turned macro).
+
+The sign-off command judges the bench, coverage and mutants on the RTL, and the
+bench again on the synthesized and final netlists.

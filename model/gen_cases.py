@@ -418,6 +418,15 @@ def build_partial():
                     t_base = 2048 - 4 * rng.randrange(1, 8) + (number % 4)
                 t_groups = min(g, 2) if n <= 64 else 1
                 program.descriptor(descriptor(1 - tile, t_base, fmt, n, t_groups, 1, scale_base + 3))
+
+    # TRANSPOSED LAST-BLOCK WIDTHS
+    # One transposed fragment for every N mod 32 not met above, so that each
+    # lane count from 1 to 31 ends a block. Odd entries add a full first block.
+    covered = {n % 32 for n in widths}
+    for number, residue in enumerate(r for r in range(1, 32) if r not in covered):
+        n = residue + 32 * (number % 2)
+        base = 4 * rng.randrange(512) + rng.randrange(4)
+        program.descriptor(descriptor(number & 1, base, number % 4, n, 1, 1, rng.randrange(512)))
     program.end_segment()
     return program
 
@@ -525,12 +534,11 @@ def build_ring():
         program.descriptor(descriptor(0, 64 * number + 1, m.INT4, 64, 1, 0, rng.randrange(192)))
     program.end_segment()
 
-    # segment 3: fill credit probe, code beats to tile 1 during transposed INT8 reads of tile 0
-    index = program.descriptor(descriptor(0, 0, m.INT8, 32, 4, 1, 0), FLAG_FOCUS)
-    program.wait_accepted(index)
-    program.fill_idle(16)
+    # segment 3: fill credit probe, code beats to tile 1 with the banks idle
     for line in range(300, 324):
         program.line(1, line, rng.getrandbits(128))
+        if line % 8 == 7:
+            program.fill_idle(line % 3 + 1)
     program.end_segment()
 
     # segment 4: one descriptor and one fill beat
@@ -571,7 +579,14 @@ def build_reset():
     program.descriptor(descriptor(1, 9, m.FP4, 10, 1, 0, 77))
     short = program.end_segment()
 
-    for other in (probe, short):
+    # segment 4: fill credit probe, code beats to lines of tile 0 that no segment reads
+    for line in range(256, 296):
+        program.line(0, line, rng.getrandbits(128))
+        if line % 16 == 9:
+            program.fill_idle(2)
+    credit = program.end_segment()
+
+    for other in (probe, short, credit):
         assert not (program.segments[other]["written"] & program.segments[cut]["reads"])
         assert not (program.segments[cut]["written"] & program.segments[other]["reads"])
     return program

@@ -218,6 +218,11 @@ module nantahala_dql_tb;
 
   int  credit_extra;            // descriptors taken beyond the credit
 
+  // FILL CREDIT WITH THE BANKS IDLE
+  int  fill_credit_watch = 0;   // credit that fill_ready must follow exactly, 0 when off
+  bit  fill_fire_last;          // beat taken at the last rising edge
+  bit  fill_fire_before;        // beat taken at the edge before
+
   // COUNTERS AS THE CORE SHOULD SEE THEM
   bit          count_on;
   int unsigned expected_rows;
@@ -665,6 +670,7 @@ module nantahala_dql_tb;
     bit fill_fire;
     bit desc_fire;
     bit op_fire;
+    int held;
     fill_fire = fill_valid && fill_ready;
     desc_fire = desc_valid && desc_ready;
     op_fire = op_valid && op_ready;
@@ -673,6 +679,20 @@ module nantahala_dql_tb;
     sampled_op_valid = op_valid;
     sampled_fill_fire = fill_fire;
     sampled_desc_fire = desc_fire;
+
+    // fill credit with the banks idle
+    // A beat spends one cycle in the input register and one at the head of
+    // the write buffer, and an idle bank writes it at the second edge after
+    // it was taken. The beats held after an edge are therefore the ones taken
+    // at that edge and at the edge before.
+    if (fill_credit_watch > 0) begin
+      held = fill_fire_last + fill_fire_before;
+      if (fill_ready !== (held < fill_credit_watch))
+        fail($sformatf("fill credit %0d with %0d beats held and the banks idle: expected fill_ready %b; actual %b",
+                       fill_credit_watch, held, held < fill_credit_watch, fill_ready));
+    end
+    fill_fire_before = fill_fire_last;
+    fill_fire_last = fill_fire;
     if (!core_checks_on)
       return;
 
@@ -1053,7 +1073,7 @@ module nantahala_dql_tb;
 
   // RESETS
 
-  task automatic hold_pins(input bit core, input bit ring, input real low_ns);
+  task automatic assert_pins(input bit core, input bit ring);
     away_from_edges();
     if (core)
       rst_n = 1'b0;
@@ -1061,7 +1081,9 @@ module nantahala_dql_tb;
       ring_rst_n = 1'b0;
       ring_resets = ring_resets + 1;
     end
-    #(low_ns);
+  endtask
+
+  task automatic release_pins(input bit core, input bit ring);
     away_from_edges();
     if (core)
       rst_n = 1'b1;
@@ -1070,6 +1092,12 @@ module nantahala_dql_tb;
       expected_mode = 8'h07;
       expected_credit = 8'h0F;
     end
+  endtask
+
+  task automatic hold_pins(input bit core, input bit ring, input real low_ns);
+    assert_pins(core, ring);
+    #(low_ns);
+    release_pins(core, ring);
   endtask
 
   // asserted a fraction of a clk cycle after a falling edge
@@ -1195,6 +1223,14 @@ module nantahala_dql_tb;
     set_ready(READY_ALWAYS, 100);
   endtask
 
+  // code beats only, with no descriptor in flight
+  task automatic fill_credit_probe(input int segment, input int credit);
+    wait_quiet();
+    fill_credit_watch = credit;
+    run_segment(segment, 4000);
+    fill_credit_watch = 0;
+  endtask
+
   task automatic test_ring();
     reg [7:0] value;
     int credit_one_beats;
@@ -1308,17 +1344,16 @@ module nantahala_dql_tb;
     end
 
     // FILL CREDIT
-    write_credit(8'h03);
-    set_ready(READY_ALWAYS, 100);
-    run_segment(3, 20000);
-    credit_one_beats = fill_window_beats;
-    write_credit(8'h0F);
-    run_segment(3, 20000);
-    credit_four_beats = fill_window_beats;
+    for (int credit = 1; credit <= 4; credit++) begin
+      write_credit(8'h03 | ((credit - 1) << 2));
+      fill_credit_probe(3, credit);
+      if (credit == 1)
+        credit_one_beats = fill_window_beats;
+      if (credit == 4)
+        credit_four_beats = fill_window_beats;
+    end
     $display("FIGURE fill_credit1_window_beats %0d", credit_one_beats);
     $display("FIGURE fill_credit4_window_beats %0d", credit_four_beats);
-    if (!(credit_one_beats < credit_four_beats) || credit_one_beats < 1)
-      fail($sformatf("fill credit: expected fewer beats in 16 cycles at credit 1 than at 4; actual %0d and %0d", credit_one_beats, credit_four_beats));
 
     // MODE AND CREDIT WRITTEN BACK TO BACK
     ring_write(REG_MODE, 8'h05);
@@ -1410,6 +1445,26 @@ module nantahala_dql_tb;
     wait_segment(3, 4000);
   endtask
 
+  // When the configuration request toggle is set, a ring reset clears it and
+  // the core takes the reset values at the start of the reset. One short ring
+  // reset and one CREDIT write leave the toggle clear, so the core must then
+  // keep its copies until the ring sends the reset values after the reset.
+  task automatic credits_through_ring_reset();
+    hold_pins(0, 1, RESET_MIN_NS);
+    ring_expect(REG_CREDIT, 8'h0F, "CREDIT after a ring reset");
+    config_settle();
+    write_credit(8'h00);
+    assert_pins(0, 1);
+    repeat (3) @(posedge ring_clk);
+    fill_credit_probe(4, 1);
+    descriptor_credit_probe(2, 1, 60, "descriptor credit during a ring reset");
+    release_pins(0, 1);
+    ring_expect(REG_CREDIT, 8'h0F, "CREDIT after a long ring reset");
+    config_settle();
+    fill_credit_probe(4, 4);
+    descriptor_credit_probe(2, 4, 60, "descriptor credit after a long ring reset");
+  endtask
+
   task automatic test_reset(input int kind);
     bit [31:0] noise;
     real phases [0:3] = '{0.1, 0.3, 0.7, 0.9};
@@ -1427,6 +1482,9 @@ module nantahala_dql_tb;
     // EACH CYCLE OF A CONFIGURATION COPY
     for (int offset = 0; offset < 14; offset++)
       reset_in_transfer(kind, offset);
+
+    if (kind == KIND_RING)
+      credits_through_ring_reset();
 
     // A RING PACKET CUT BY A RING RESET
     if (kind != KIND_CORE) begin
@@ -1558,6 +1616,9 @@ module nantahala_dql_tb;
     focus_fill_beats = 0;
     focus_gap = 0;
     credit_extra = -1;
+    fill_credit_watch = 0;
+    fill_fire_last = 0;
+    fill_fire_before = 0;
     count_on = 1;
     expected_rows = 0;
     expected_stalls = 0;
