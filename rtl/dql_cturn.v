@@ -419,7 +419,9 @@ module dql_cturn (
     );
 
     // STAGED ROW
-    // INT4 and FP4 take two rows from one column, the low nibbles first.
+    // INT4 and FP4 take two rows from one column, the low nibbles first. The
+    // high nibbles are then shifted down in the register, so the lanes see the
+    // staged codes with no select on their path.
     reg         stage_valid;
     reg         stage_nibble;
     reg [1:0]   stage_format;
@@ -433,6 +435,8 @@ module dql_cturn (
     wire need_read;
     wire block_enter;
     wire stage_clk;
+    wire stage_load;
+    wire [255:0] stage_shifted;
 
     assign stage_int4  = !stage_format[1];
     assign stage_hold  = stage_valid && stage_int4 && !stage_nibble;
@@ -472,29 +476,30 @@ module dql_cturn (
         end
     end
 
+    // read_now and a take that holds the column never meet, so the held
+    // column's state alone chooses between loading and shifting
+    assign stage_load = read_now || (take && stage_hold);
+
     dql_clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (read_now),
+        .enable      (stage_load),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
     );
 
     always @(posedge stage_clk) begin
-        stage_codes <= column_codes;
+        stage_codes <= stage_hold ? stage_shifted : column_codes;
     end
 
     genvar lane;
 
     generate
         for (lane = 0; lane < 32; lane = lane + 1) begin : gen_code
-            wire [7:0] code;
-
-            assign code = stage_codes[8*lane +: 8];
-            assign row_codes[8*lane +: 8] = !stage_int4  ? code :
-                                            stage_nibble ? {4'd0, code[7:4]} :
-                                                           {4'd0, code[3:0]};
+            assign stage_shifted[8*lane +: 8] = {4'd0, stage_codes[8*lane+4 +: 4]};
         end
     endgenerate
+
+    assign row_codes  = stage_codes;
 
     assign row_valid  = stage_valid;
     assign row_format = stage_format;
