@@ -1,0 +1,121 @@
+NUM_THREADS ?= 8
+FLOW_DIR ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CONFIG ?= signoff/nantahala_dql.toml
+
+# SETTINGS BY STAGE
+SYNTH_VTS ?= LVT
+SYNTH_PERIOD_PS ?= 937.5
+PLACE_DENSITY ?= 0.62
+FLOW_SDC ?= constraints/func.sdc
+
+RTL_FILES ?= $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json),$(wildcard rtl/*.v))
+
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) TMPDIR=/tmp \
+	RTL_FILES="$(RTL_FILES)" SYNTH_VTS="$(SYNTH_VTS)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+	PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SDC=$(FLOW_SDC)
+OPENROAD = openroad -no_init
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl
+CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
+
+# A stage's stamp holds a hash of its settings and input files. It is rewritten
+# only when that hash changes, so its time stamp moves only with its content.
+define stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	@{ echo '$(1)'; cat $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# runs a stage and records its wall time
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	@start=$$(date +%s); \
+	$(FLOW_ENV) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.txt
+endef
+
+.PHONY: synth scan floorplan gplace place early check-floorplan check-floorplan-bad ci-flow FORCE
+
+synth: $(FLOW_DIR)/1_synth.v
+scan: $(FLOW_DIR)/1_scan.odb
+floorplan: $(FLOW_DIR)/2_pdn.odb
+gplace: $(FLOW_DIR)/3_gplace.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# SYNTHESIS
+$(FLOW_DIR)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_VTS) $(SYNTH_PERIOD_PS),$(RTL_FILES) flow/synth.tcl)
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
+	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
+	@cat $(FLOW_DIR)/1_synth_summary.txt
+
+# SCAN FLOP SWAP
+$(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/1_synth.v FORCE
+	$(call stamp,,$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth_reset_sync.txt flow/scan.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/1_scan.odb: $(FLOW_DIR)/scan.stamp
+	$(call run_stage,1_scan,$(OPENROAD) -exit flow/scan.tcl)
+	@cat $(FLOW_DIR)/1_scan_domains.txt
+
+# FLOORPLAN, MACROS, PINS AND TAPS
+$(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_scan.odb FORCE
+	$(call stamp,,$(FLOW_DIR)/1_scan.odb flow/floorplan.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	$(call run_stage,2_floorplan,$(OPENROAD) -exit flow/floorplan.tcl)
+
+# POWER GRID
+$(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,,$(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.stamp
+	$(call run_stage,2_pdn,$(OPENROAD) -exit flow/pdn.tcl)
+
+# GLOBAL PLACEMENT
+$(FLOW_DIR)/gplace.stamp: $(FLOW_DIR)/2_pdn.odb FORCE
+	$(call stamp,$(PLACE_DENSITY) $(FLOW_SDC),$(FLOW_DIR)/2_pdn.odb flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW_DIR)/3_gplace.odb: $(FLOW_DIR)/gplace.stamp
+	$(call run_stage,3_gplace,$(OPENROAD) -exit flow/global_place.tcl)
+
+# REPAIR AND DETAILED PLACEMENT
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/3_gplace.odb FORCE
+	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/3_gplace.odb flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
+	$(call run_stage,3_place,$(OPENROAD) -exit flow/detail_place.tcl)
+	@cat $(FLOW_DIR)/3_place_timing.txt | head -3
+
+# CHECKS
+# EARLY_DB and CHECK_DB name the database that the checks read.
+EARLY_DB ?= $(FLOW_DIR)/3_place.odb
+CHECK_DB ?= $(FLOW_DIR)/3_place.odb
+
+early: $(EARLY_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out build/signoff_early
+
+check-floorplan: $(CHECK_DB)
+	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+# A macro turned back to R0, with its pins facing west, must fail the check.
+check-floorplan-bad: $(CHECK_DB)
+	@mkdir -p $(FLOW_DIR)/bad
+	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) BAD_DB=$(FLOW_DIR)/bad/rotated_macro.odb \
+		$(OPENROAD) -exit tests/cases/rotated_macro.tcl
+	@if $(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/bad/rotated_macro.odb $(OPENROAD) -exit scripts/check_floorplan.tcl \
+		> $(FLOW_DIR)/bad/check.log 2>&1; then \
+		echo "check-floorplan-bad: the check passed a rotated macro"; exit 1; \
+	elif grep -q "faces west" $(FLOW_DIR)/bad/check.log; then \
+		echo "check-floorplan-bad: the check failed on the rotated macro, as it must"; \
+	else \
+		tail -5 $(FLOW_DIR)/bad/check.log; echo "check-floorplan-bad: the check failed for another reason"; exit 1; \
+	fi
+
+# Continuous integration: through global placement, then the checks on that database.
+ci-flow:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gplace
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan CHECK_DB=$(FLOW_DIR)/3_gplace.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) early EARLY_DB=$(FLOW_DIR)/3_gplace.odb
+
+FORCE:
