@@ -374,9 +374,10 @@ Budgets
 ==================================================== ======================
 Item                                                 Figure
 ==================================================== ======================
-flops (estimate)                                     about 12,000
-cells before the clock tree and repair (estimate)    about 46,000
-placed cells after tree, scan, hold and repair       about 52,000
+flops (trial synthesis, r02)                         13,400
+cells after synthesis (r02)                          52,069
+standard-cell area after synthesis (r02)             7,970 um2
+placed cells after tree, scan, hold and repair       about 56,000 (estimate)
 macro area (4 x 1,404.5 + 2 x 351.1 um2)             6,320 um2
 core area at 54% (cells 9,200 um2 routed, assumed)   about 29,000 um2
 fill input budget inside the block                   439.5 ps
@@ -393,11 +394,10 @@ less the two to five hold buffers that the SRAMs' 50 ps hold time needs and
 about 50 ps of wire to the far bank, which leaves 90 to 160 ps of margin for its
 logic.
 
-The flop figure counts the window (512), staged rows (about 800), corner-turn
-and holding buffer (4,096), column register and lane scales (1,300), lane
-stages (about 3,300), skid (1,563), queue, write buffer and control (about
-1,000), and the ring (about 300). The trial synthesis in runs/ gives the
-measured counts.
+Of the 13,400 flops, the corner-turn, holding buffer, column register and
+lane scales hold 5,732, the lanes 3,456, the skid 1,569, the untransposed
+engine 1,260, the fill path 845, the ring 258 and the control the rest (unit
+syntheses). Run records r01 and r02 in runs/ give the trial figures.
 
 Sign-off levels
 ---------------

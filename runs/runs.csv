@@ -1,0 +1,3 @@
+run,date,commit,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC,cell area (um2),cells,note
+r01,2026-12-24,6a8ebf8,detailed placement,-23.1,-76.6,not timed (ideal clocks),not routed,not routed,8012.9 (synthesized),51795 placed,first full RTL at 32 lanes; LANES kept at 32 (r01_trial_size.rst)
+r02,2026-12-24,f02de67,detailed placement,+23.2,0.0,not timed (ideal clocks),not routed,not routed,7970.0 (synthesized),52069 synthesized,nibble select moved into the staged register (r02_nibble_select.rst); early sign-off PARTIAL with 5 of 5 passing
