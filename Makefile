@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 
 SIGNOFF_CONFIG ?= signoff/nantahala_dql.toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci function loop-report picture
 
@@ -10,13 +10,14 @@ include tb/tb.mk
 include flow/flow.mk
 
 # FUNCTION
-# the bench on the RTL and the mutants, judged by the sign-off command
+# the bench on the RTL, its mutants and coverage, judged by the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff_function
 
 # CONTINUOUS INTEGRATION
 # model and vectors, four-state check, bench and mutants, then the flow through
-# global placement with the floorplan check and early sign-off on that database
+# global placement and scan stitching with the floorplan check and early
+# sign-off on that database
 ci:
 	$(MAKE) model-check
 	$(MAKE) cases-check
@@ -24,7 +25,7 @@ ci:
 	$(MAKE) xcheck-bad
 	$(MAKE) function
 	$(MAKE) ci-flow
-	$(MAKE) check-floorplan-bad CHECK_DB=$(FLOW_DIR)/3_gplace.odb
+	$(MAKE) check-floorplan-bad CHECK_DB=$(FLOW_DIR)/3_stitch.odb
 
 # WINDOW REQUEST LOOP
 # path report of the one-cycle loop on the placed database
@@ -38,3 +39,15 @@ PICTURE_DB ?= $(FLOW_DIR)/3_place.odb
 picture: $(PICTURE_DB)
 	echo "read_db $(PICTURE_DB); write_def $(FLOW_DIR)/picture.def" | $(OPENROAD) -exit /dev/stdin > $(FLOW_DIR)/logs/picture.log 2>&1
 	PICTURE_DEF=$(FLOW_DIR)/picture.def PICTURE_PNG=doc/layout.png klayout -zz -r scripts/layout_picture.py
+
+# SIGN-OFF
+# The flow through GDS, the sign-off command on the final layout, then our
+# own checks. Every part runs even when an earlier one fails, and the target
+# fails if any did.
+signoff:
+	$(MAKE) gds
+	$(MAKE) $(FLOW_DIR)/layout.png
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	$(MAKE) -k check-scan-shift check-clocks check-utilization check-vt || status=1; \
+	exit $$status

@@ -55,7 +55,7 @@ ASAP7 platform of the installed flow (`$FLOW_HOME/platforms/asap7`).
 This is the test command that CI runs (`.ci/run` installs pytest and calls
 it). It runs the model's unit checks, regenerates and compares the bench
 vectors, the four-state check and its failing demonstration, `signoff run
---only lock,design,bench,mutants`, the flow through global placement with the
+--only lock,design,bench,mutants,coverage`, the flow through global placement with the
 floorplan check and `signoff run --early` on that database, and the floorplan
 check's failing demonstration.
 
