@@ -4,10 +4,11 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG ?= signoff/nantahala_dql.toml
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci function loop-report picture
+.PHONY: ci function loop-report picture signoff
 
 include tb/tb.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # FUNCTION
 # the bench on the RTL, its mutants and coverage, judged by the sign-off command
@@ -51,3 +52,4 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
 	$(MAKE) -k check-scan-shift check-clocks check-utilization check-vt || status=1; \
 	exit $$status
+

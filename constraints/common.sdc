@@ -18,12 +18,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 
-# MODE
-# Scan enable is 0 in func and 1 in shift.
-set_case_analysis $test_value [get_ports scan_en]
-# Test mode takes the same value, and in shift it bypasses the reset synchronizers.
-set_case_analysis $test_value [get_ports test_mode]
-
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3.0 [all_outputs]

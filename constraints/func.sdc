@@ -1,4 +1,10 @@
 set core_period 937.5
 set ring_period 5000.0
-set test_value 0
+
+# MODE
+# Scan enable is 0 in func.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is 0 in func, so the reset synchronizers drive the logic.
+set_case_analysis 0 [get_ports test_mode]
+
 source constraints/common.sdc

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $out/3_gplace.odb
+read_db $out/3_stitch.odb
 source flow/settings.tcl
 read_constraints $::env(FLOW_SDC)
 

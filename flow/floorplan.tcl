@@ -181,7 +181,9 @@ place_on_edge $descriptor west {M4 M6} [expr {$core_bottom + 0.12 * $core_height
 place_on_edge [ports_like clk] south {M5} [expr {$core_left}] [expr {$core_left + 1.0}]
 set test [concat [ports_like rst_n] [ports_like test_mode] [ports_like scan_en] [ports_like scan_in*] [ports_like scan_out*]]
 place_on_edge $test south {M5 M7} [expr {$core_left + 3.0}] [expr {$core_left + 45.0}]
-set ring [concat [ports_like ring_rst_n] [ports_like ring_clk] [ports_like ring_in_valid] [ports_like ring_in_data*] \
+# ring_clk leads its group so that it lands on M5, since clock nets are
+# routed on M5 and M6 only and an M7 pin could not be reached.
+set ring [concat [ports_like ring_clk] [ports_like ring_rst_n] [ports_like ring_in_valid] [ports_like ring_in_data*] \
     [ports_like ring_out_valid] [ports_like ring_out_data*]]
 place_on_edge $ring south {M5 M7} [expr {$core_left + 50.0}] [expr {$core_left + 80.0}]
 

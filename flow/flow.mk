@@ -1,13 +1,14 @@
 NUM_THREADS ?= 8
 FLOW_DIR ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 SIGNOFF_CONFIG ?= signoff/nantahala_dql.toml
 
 # SETTINGS BY STAGE
 SYNTH_VTS ?= LVT
 SYNTH_PERIOD_PS ?= 937.5
 PLACE_DENSITY ?= 0.62
-FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC ?= constraints/flow.sdc
 
 RTL_FILES ?= $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json),$(wildcard rtl/*.v))
 
@@ -16,7 +17,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS
 	PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SDC=$(FLOW_SDC)
 OPENROAD = openroad -no_init
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl
-CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
+CONSTRAINTS = constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
 
 # A stage's stamp holds a hash of its settings and input files. It is rewritten
 # only when that hash changes, so its time stamp moves only with its content.
@@ -34,13 +35,19 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.txt
 endef
 
-.PHONY: synth scan floorplan gplace place early check-floorplan check-floorplan-bad ci-flow FORCE
+.PHONY: synth scan floorplan gplace stitch place cts grt route final gds early check-floorplan check-floorplan-bad ci-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 scan: $(FLOW_DIR)/1_scan.odb
 floorplan: $(FLOW_DIR)/2_pdn.odb
 gplace: $(FLOW_DIR)/3_gplace.odb
+stitch: $(FLOW_DIR)/3_stitch.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_grt.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 # SYNTHESIS
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -79,13 +86,58 @@ $(FLOW_DIR)/gplace.stamp: $(FLOW_DIR)/2_pdn.odb FORCE
 $(FLOW_DIR)/3_gplace.odb: $(FLOW_DIR)/gplace.stamp
 	$(call run_stage,3_gplace,$(OPENROAD) -exit flow/global_place.tcl)
 
+# SCAN CHAINS
+$(FLOW_DIR)/stitch.stamp: $(FLOW_DIR)/3_gplace.odb FORCE
+	$(call stamp,,$(FLOW_DIR)/3_gplace.odb flow/stitch.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/3_stitch.odb: $(FLOW_DIR)/stitch.stamp
+	$(call run_stage,3_stitch,$(OPENROAD) -exit flow/stitch.tcl)
+
 # REPAIR AND DETAILED PLACEMENT
-$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/3_gplace.odb FORCE
-	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/3_gplace.odb flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/3_stitch.odb FORCE
+	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/3_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,3_place,$(OPENROAD) -exit flow/detail_place.tcl)
 	@cat $(FLOW_DIR)/3_place_timing.txt | head -3
+
+# CLOCK TREE AND TIMING REPAIR
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(call run_stage,4_cts,$(OPENROAD) -exit flow/cts.tcl)
+	@cat $(FLOW_DIR)/4_cts_report.txt
+
+# GLOBAL ROUTE
+# global_route stops on overflow, so no routed database follows from it.
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/grt.stamp
+	$(call run_stage,5_grt,$(OPENROAD) -exit flow/global_route.tcl)
+	@cat $(FLOW_DIR)/5_grt_report.txt
+
+# DETAILED ROUTE
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_grt.odb FORCE
+	$(call stamp,,$(FLOW_DIR)/5_grt.odb flow/detail_route.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
+	$(call run_stage,5_route,$(OPENROAD) -exit flow/detail_route.tcl)
+
+# FILL, FINAL DATABASE AND GDS
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/5_route.odb flow/final.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
+	$(call run_stage,6_final,$(OPENROAD) -exit flow/final.tcl)
+	@cat $(FLOW_DIR)/6_final_report.txt
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
+	$(call run_stage,6_stream,$(PYTHON_EXE) flow/stream.py)
+
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.odb scripts/layout_picture.py
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ FLOW_HOME=$(FLOW_HOME) klayout -zz -r scripts/layout_picture.py
 
 # CHECKS
 # EARLY_DB and CHECK_DB name the database that the checks read.
@@ -112,10 +164,11 @@ check-floorplan-bad: $(CHECK_DB)
 		tail -5 $(FLOW_DIR)/bad/check.log; echo "check-floorplan-bad: the check failed for another reason"; exit 1; \
 	fi
 
-# Continuous integration: through global placement, then the checks on that database.
+# Continuous integration: through global placement and the scan chains, then
+# the checks on that database.
 ci-flow:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gplace
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan CHECK_DB=$(FLOW_DIR)/3_gplace.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) early EARLY_DB=$(FLOW_DIR)/3_gplace.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) stitch
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan CHECK_DB=$(FLOW_DIR)/3_stitch.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) early EARLY_DB=$(FLOW_DIR)/3_stitch.odb
 
 FORCE:

@@ -10,5 +10,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
 
 # ROUTING LAYERS
-# Signals stay on M2 to M7; M8 and M9 carry only the supply mesh.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals stay on M2 to M7, and M8 and M9 carry only the supply mesh. Clock
+# nets are routed on M5 and M6.
+set_routing_layers -signal M2-M7 -clock M5-M6

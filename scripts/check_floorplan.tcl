@@ -343,9 +343,118 @@ foreach inst $plain {
         problem "[$inst getName] ([[$inst getMaster] getName]) is not a scan flop"
     }
 }
-puts "scan: $scan_flops scan flops, [llength $synchronizer] reset synchronizer flops; chains are not stitched yet, so chain counts are not checked"
+puts "scan: $scan_flops scan flops, [llength $synchronizer] reset synchronizer flops"
 if {$scan_flops == 0} {
     problem "no scan flops"
+}
+
+# CHAINS
+# Each chain is followed from scan_in through buffers and inverters to the
+# next SI, or to its scan_out. Chains 0 to 14 hold clk flops and are equal
+# to within one flop, chain 15 holds the ring_clk flops, and no chain ends
+# on a synchronizer's first stage.
+set chain_count 16
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [[lindex $ports 0] getName] }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set input ""
+        foreach pin {CLK A} {
+            set term [[$driver getInst] findITerm $pin]
+            if {$term ne "NULL"} {
+                set input $term
+                break
+            }
+        }
+        if {$input eq ""} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+proc next_stage {net chain} {
+    set found {}
+    set frontier [list $net]
+    set seen {}
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_out\[$chain\]"} { lappend found port }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend frontier $output }
+            }
+        }
+    }
+    return $found
+}
+set chained 0
+set core_lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        problem "chain $chain has no scan_in"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set domains {}
+    set last ""
+    while {1} {
+        set found [next_stage $net $chain]
+        if {[llength $found] != 1} {
+            problem "chain $chain: [llength $found] next stages after [expr {$length ? "flop $length ([$last getName])" : "scan_in"}]"
+            set last ""
+            break
+        }
+        set stage [lindex $found 0]
+        if {$stage eq "port"} break
+        if {[incr length] > $scan_flops} {
+            problem "chain $chain runs in a loop"
+            set last ""
+            break
+        }
+        dict set domains [clock_port $stage] 1
+        set last $stage
+        set net [[$stage findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            problem "chain $chain stops at [$stage getName], whose QN is open"
+            set last ""
+            break
+        }
+    }
+    if {$last eq ""} continue
+    incr chained $length
+    set expected [expr {$chain < 15 ? "clk" : "ring_clk"}]
+    if {[dict keys $domains] ne [list $expected]} {
+        problem "chain $chain holds flops of [join [dict keys $domains] {, }], not $expected alone"
+    }
+    if {[string match *sync_first* [$last getName]]} {
+        problem "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    if {$chain < 15} { lappend core_lengths $length }
+    puts "scan: chain $chain length $length on $expected, last [$last getName]"
+}
+if {[llength $core_lengths] == 15} {
+    set shortest [tcl::mathfunc::min {*}$core_lengths]
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    if {$longest - $shortest > 1} {
+        problem "chains 0 to 14 range from $shortest to $longest flops"
+    }
+}
+if {$chained != $scan_flops} {
+    problem "chains hold $chained flops of $scan_flops scan flops"
 }
 
 # ROUTING LAYERS
