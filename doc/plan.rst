@@ -450,6 +450,15 @@ Our own short checks, each shown to fail once on a bad input:
   unknown after both resets (``make xcheck-bad`` shows it failing without reset);
 * ``make check-floorplan``: the placed design held to the floorplan and scan
   targets (``make check-floorplan-bad`` shows it failing on a turned macro).
+* ``make check-scan-shift``: a pattern shifted through each of the 16 chains of
+  the final netlist;
+* ``make check-clocks``: clk skew (80 ps) and insertion delay (350 ps) at every
+  corner and mode from the routed layout;
+* ``make check-utilization`` and ``make check-vt``: cells, taps and macros over
+  the core, and the SLVT share (at most 25%).
+
+Each of the last four has a ``-bad`` target that shows it failing. The SDC sets
+no slew limit on clock paths, so no clock-slew script is needed.
 
 The sign-off command judges the bench, coverage and mutants on the RTL, and the
 bench again on the synthesized and final netlists.

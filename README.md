@@ -16,9 +16,11 @@ two columns on the west side, scale banks beside them, lanes to the east).
 ## Status
 
 The design is not signed off. The RTL, the testbench and the flow through
-detailed placement are in place, and CI holds them. Scan stitching, the clock
-tree, routing, the GDS and the full sign-off run are the next work, and the
-outline is fixed only at RTL freeze, after the first routed pass.
+detailed placement are in place, and CI holds them through scan stitching.
+A first full pass (run r03) has routed and streamed the block, but its clock
+tree misses the skew and insertion limits, setup and hold miss by a few
+picoseconds after extraction, and the sign-off command's full run has not been
+made on it. The outline is fixed only at RTL freeze, which is not declared.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
@@ -28,16 +30,16 @@ outline is fixed only at RTL freeze, after the first routed pass.
 | mutants (26 of 30, 14 of 20 in control) | 30 of 30, 19 of 20 | mutants, e8a519d |
 | coverage 90% of lines and branches | 100% lines, 99.8% branches | coverage, e8a519d |
 | core clock 937.5 ps met at SS with 5% OCV | +23.2 ps at placement, ideal clocks | r02, f02de67 |
-| hold met at FF | not timed yet (no clock tree) | open |
+| hold met at FF | -1.8 ps after routing (flow's extracted report) | r03, cb43754; open |
 | ring clock 5 ns | +2,512 ps at placement | r02, f02de67 |
-| full scan, clock gating | 13,396 of 13,400 flops are scan flops (the 4 not are reset synchronizers); 74 clock gates; chains not stitched yet | r02, f02de67 |
-| clock skew 80 ps, insertion 350 ps from the corner pin | no clock tree yet | open |
-| SLVT at most 25% of cells | 0% | r02, f02de67 |
-| outline 1.5:1 at 54%, fixed at freeze | trial 140 x 210 um, 53% at placement | r02, f02de67; open until freeze |
+| full scan, clock gating | 13,396 of 13,400 flops are scan flops (the 4 not are reset synchronizers); 74 clock gates; 16 chains shift a pattern through on the routed netlist | r03, cb43754 |
+| clock skew 80 ps, insertion 350 ps from the corner pin | 87.7 ps and 372.0 ps at SS after routing | r03, cb43754; open |
+| SLVT at most 25% of cells | 0.8% after routing | r03, cb43754 |
+| outline 1.5:1 at 54%, fixed at freeze | trial 140 x 210 um, 57.9% after routing | r03, cb43754; open until freeze |
 | pins: operand east, fill and descriptor west, ring south, clock southwest | held by `make check-floorplan` | r02, f02de67 |
 | signals M1 to M7 (we use M2 to M7), M8 and M9 for power | held by `make check-floorplan` | r02, f02de67 |
 | static IR drop 2% per rail | not measured by sign-off yet | open |
-| GDS, LEF, netlist, SS and FF timing models | not built yet | open |
+| GDS, LEF, netlist, SS and FF timing models | GDS and netlist of r03 (not signed off); LEF and timing models not built | open |
 
 About 52,000 cells and 13,400 flops after synthesis; the run records in
 `runs/` give the details and how each figure was made.
@@ -58,6 +60,10 @@ vectors, the four-state check and its failing demonstration, `signoff run
 --only lock,design,bench,mutants,coverage`, the flow through global placement with the
 floorplan check and `signoff run --early` on that database, and the floorplan
 check's failing demonstration.
+
+`make signoff` rebuilds to GDS, runs the whole sign-off configuration and
+our own checks (`check-scan-shift`, `check-clocks`, `check-utilization`,
+`check-vt`); it takes hours and runs outside CI.
 
 Other targets: `make place` (flow to detailed placement), `make loop-report`
 (the window request loop's path), `make picture` (doc/layout.png from the
