@@ -22,11 +22,8 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# Leaf nets are routed on the signal layers, below the SRAMs' obstructions,
-# so a leaf buffer on the far side of a bank from its flops detours around
-# the bank. The tree is therefore built aware of the macros.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -obstruction_aware
+    -sink_clustering_enable
 set_propagated_clock [all_clocks]
 repair_clock_nets
 

@@ -20,7 +20,10 @@ detailed placement are in place, and CI holds them through scan stitching.
 A first full pass (run r03) has routed and streamed the block, but its clock
 tree misses the skew and insertion limits, setup and hold miss by a few
 picoseconds after extraction, and the sign-off command's full run has not been
-made on it. The outline is fixed only at RTL freeze, which is not declared.
+made on it. The sign-off command's first whole run on that layout (run r04)
+gave SIGNOFF FAIL with 23 checks passing; the six failing checks stand in
+`signoff/pending`. The outline is fixed only at RTL freeze, which is not
+declared.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
@@ -38,8 +41,8 @@ made on it. The outline is fixed only at RTL freeze, which is not declared.
 | outline 1.5:1 at 54%, fixed at freeze | trial 140 x 210 um, 57.9% after routing | r03, cb43754; open until freeze |
 | pins: operand east, fill and descriptor west, ring south, clock southwest | held by `make check-floorplan` | r02, f02de67 |
 | signals M1 to M7 (we use M2 to M7), M8 and M9 for power | held by `make check-floorplan` | r02, f02de67 |
-| static IR drop 2% per rail | not measured by sign-off yet | open |
-| GDS, LEF, netlist, SS and FF timing models | GDS and netlist of r03 (not signed off); LEF and timing models not built | open |
+| static IR drop 2% per rail | 1.1% | r04 (sign-off), cb43754 |
+| GDS, LEF, netlist, SS and FF timing models | GDS and netlist of r03 (LVS passes, 79 DRC markers); LEF and timing models not built | r04; open |
 
 About 52,000 cells and 13,400 flops after synthesis; the run records in
 `runs/` give the details and how each figure was made.
