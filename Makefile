@@ -8,6 +8,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 include tb/tb.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # FUNCTION
@@ -49,6 +50,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) $(FLOW_DIR)/layout.png
 	@status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
 	$(MAKE) -k check-scan-shift check-clocks check-utilization check-vt || status=1; \
 	exit $$status

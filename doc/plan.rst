@@ -341,15 +341,24 @@ entry, so the clock tree has tens of gated branches to balance.
 Floorplan
 ---------
 
-The trial outline is 140 um wide and 210 um tall (1.5:1, long sides east and
-west). The final outline is derived from the routed cell area of the first full
-pass so that cells, taps and macros fill 54% of the core, and it is fixed at RTL
-freeze. Data flow from west to east.
+The outline is fixed at RTL freeze. The trial outline was 140 um by 210 um,
+and the first full pass (run r03) filled 57.9% of it after the clock tree, scan,
+hold and timing repair. Its routed cells (10,531.5 um2), taps (170.8 um2) and
+macros (6,320.2 um2) took 17,022.5 um2, which is 54% of 31,523 um2. At 1.5:1
+that is 144.97 um by 217.45 um, so the core is 2,685 sites by 805 rows
+(144.99 um by 217.35 um, long sides east and west) inside a margin of 2.16 um,
+and the die is 149.31 um by 221.67 um. Data flow from west to east.
 
 * The four code banks stand in two columns of two against the west side, each
   mirrored so that its pins (all on one edge, M4) face east, with a channel of
   about 6 um at each column's pin edge for the pin escapes and the SRAM hold
   buffers. The fill and descriptor logic sits in a strip at the west edge.
+  Stacked macros stand 0.576 um apart, because an abutted pair puts the upper
+  macro's lowest pin within M4 spacing of the lower one's obstruction.
+* The channel between the two bank columns, and the one west of the scale
+  banks, carry a soft placement blockage. Without it the placer filled them
+  with corner-turn flops, whose leaf buffers then sat on the far side of a
+  bank (run r04). Repair buffers for the SRAM pins may still go there.
 * The two scale banks stand in a short third column at mid-height, pins east.
 * The window, funnel shifter, corner-turn and control sit in the band east of
   the macros, and the lanes and the skid in the east third.
@@ -358,15 +367,21 @@ freeze. Data flow from west to east.
   test pins on the south edge, and ``clk`` at the southwest corner.
 
 The clock tree starts at the corner pin, with clock wires on M5 and M6 under the
-root nets' double-spacing rule and large buffers, because a hand-built trunk
+root nets' double-spacing rule and large SLVT buffers, because a hand-built trunk
 would leave the gated branches unbalanced. The SRAM clock pins are taken off
 before the tree is built and hung on the register tree afterwards. We expect
 about 300 ps of insertion delay against the limit of 350 ps, 80 ps of skew at
 most, and every flop on a port path within 46.9 ps (5% of the period) of the mean
 arrival.
 
-Signals use M2 to M7. The grid has M1 and M2 rails, sparse M5 and M6 straps, and
-an M8 and M9 mesh whose M9 straps are the block's supply pins.
+Note that the global router keeps only the tree's upper nets on M5 and M6. Leaf
+nets are routed as signals, mostly on M2 and M3.
+
+Signals use M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps at
+10.8 um, M7 straps at 21.6 um, and an M8 and M9 mesh at 21.6 um whose M9 straps
+are the block's supply pins. M5 reaches M8 through the M6 and M7 straps. A
+stacked via from M5 to M8 leaves an M6 pad as tall as the M8 strap (1.6 um),
+over the M6 width limit of 640 nm (run r04).
 
 Budgets
 -------
@@ -379,7 +394,7 @@ cells after synthesis (r02)                          52,069
 standard-cell area after synthesis (r02)             7,970 um2
 placed cells after tree, scan, hold and repair       about 56,000 (estimate)
 macro area (4 x 1,404.5 + 2 x 351.1 um2)             6,320 um2
-core area at 54% (cells 9,200 um2 routed, assumed)   about 29,000 um2
+core area at 54% (17,022.5 um2 routed in r03)        31,513 um2
 fill input budget inside the block                   439.5 ps
 descriptor input budget inside the block             489.5 ps
 operand budget inside the block                      579.5 ps

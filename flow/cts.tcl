@@ -22,7 +22,10 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
+# Clock buffers are SLVT. The LVT tree of the first full pass reached 372 ps
+# of insertion at SS against the 350 ps limit, and a few hundred buffers are
+# a small share of the SLVT allowance.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable
 set_propagated_clock [all_clocks]
 repair_clock_nets
@@ -61,7 +64,7 @@ foreach net [$block getNets] {
 if {![llength $leaves]} {
     fail "no ungated leaf nets in the clock tree"
 }
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set index 0
 foreach inst $srams {
     set pin [$inst findITerm clk]

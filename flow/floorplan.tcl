@@ -3,12 +3,14 @@ read_db $out/1_scan.odb
 set block [ord::get_db_block]
 
 # OUTLINE
-# 2592 sites by 778 rows gives a core of 139.968 x 210.06 um. The margin of
-# 2.16 um is a multiple of the row height, the site width and the M4 pitch,
-# so rows, sites and macro pins share one grid from the core origin.
+# The routed cells, taps and macros of the first full pass took 17,022.5 um2,
+# which fills 54% of 31,523 um2. At 1.5:1 that is 144.97 x 217.45 um, and
+# 2685 sites by 805 rows gives 144.99 x 217.35 um. The margin of 2.16 um is a
+# multiple of the row height, the site width and the M4 pitch, so rows, sites
+# and macro pins share one grid from the core origin.
 set margin 2.16
-set core_width [expr {2592 * 0.054}]
-set core_height [expr {778 * 0.27}]
+set core_width [expr {2685 * 0.054}]
+set core_height [expr {805 * 0.27}]
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$margin + $core_width}]
@@ -41,6 +43,7 @@ if {[llength $banks] != 4 || [llength $scales] != 2} {
 
 set strip 16.2                  ;# fill and descriptor logic at the west edge
 set channel 6.0                 ;# at each column's pin edge
+set stack_gap 0.576             ;# between stacked macros, 12 M4 pitches
 set bank_width 16.72
 set bank_height 84.0
 set scale_height 42.0
@@ -51,7 +54,9 @@ proc on_pitch {value} {
 }
 set column_x [list [expr {$core_left + $strip}] [expr {$core_left + $strip + $bank_width + $channel}]]
 set upper_y [on_pitch [expr {$core_top - $bank_height}]]
-set lower_y [format %.3f [expr {$upper_y - $bank_height}]]
+# Abutted macros put the upper one's lowest pin within M4 spacing of the
+# lower one's obstruction, so stacked macros stand a little over two rows apart.
+set lower_y [format %.3f [expr {$upper_y - $bank_height - $stack_gap}]]
 set bank_places [list \
     [list [lindex $column_x 0] $upper_y] [list [lindex $column_x 0] $lower_y] \
     [list [lindex $column_x 1] $upper_y] [list [lindex $column_x 1] $lower_y]]
@@ -62,7 +67,8 @@ foreach name $banks place $bank_places {
 set scale_x [expr {[lindex $column_x 1] + $bank_width + $channel}]
 set scale_y [on_pitch [expr {($core_bottom + $core_top) / 2.0 - $scale_height}]]
 foreach name $scales offset {0 1} {
-    place_macro -macro_name $name -location [list $scale_x [expr {$scale_y + $offset * $scale_height}]] -orientation MY -exact
+    set y [format %.3f [expr {$scale_y + $offset * ($scale_height + $stack_gap)}]]
+    place_macro -macro_name $name -location [list $scale_x $y] -orientation MY -exact
 }
 foreach name [concat $banks $scales] {
     [$block findInst $name] setPlacementStatus FIRM
@@ -89,6 +95,18 @@ foreach name [concat $banks $scales] {
         [expr {double([$box xMin]) / $dbu - $halo_x}] [expr {double([$box yMin]) / $dbu - $halo_y}] \
         [expr {double([$box xMax]) / $dbu + $halo_x}] [expr {double([$box yMax]) / $dbu + $halo_y}]]
 }
+
+# PIN CHANNELS
+# Global placement pulled corner-turn flops into the channel between the two
+# bank columns, and the tree builder then gave them leaf buffers on the far
+# side of a bank. A soft blockage keeps the placer out of the two enclosed
+# channels, while repair buffers for the SRAM pins may still go there.
+set channel_low [expr {$lower_y}]
+set channel_high [expr {$upper_y + $bank_height}]
+set first_channel [expr {[lindex $column_x 0] + $bank_width}]
+create_blockage -soft -region [list $first_channel $channel_low [lindex $column_x 1] $channel_high]
+set second_channel [expr {[lindex $column_x 1] + $bank_width}]
+create_blockage -soft -region [list $second_channel $scale_y $scale_x [expr {$scale_y + 2 * $scale_height + $stack_gap}]]
 
 # PINS
 # Ports are found by prefix and spread evenly over a span of their edge,

@@ -8,16 +8,18 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# M1 and M2 rails on every row, M5 and M6 straps at 10.8 um, and an M8/M9
-# mesh at 21.6 um whose M9 straps are the block's supply pins. M6 and M8
-# run the same way, so M8 lands on M5 through a stack at each crossing.
-# The rails' current gathers on M5, whose straps are 0.312 um wide: at
+# M1 and M2 rails on every row, M5 and M6 straps at 10.8 um, M7 straps at
+# 21.6 um, and an M8/M9 mesh at 21.6 um whose M9 straps are the block's supply
+# pins. The rails' current gathers on M5, whose straps are 0.312 um wide: at
 # 0.12 um the placed design's estimated static drop was 2.0%, at 0.312 1.2%.
+# M5 joins M8 through M6 and M7 straps, not through stacked vias. A stack
+# leaves an M6 pad as tall as the M8 strap (1.6 um), over the M6 width limit.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.6 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 
@@ -26,7 +28,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.036
 add_pdn_connect -grid core -layers {M2 M5} -cut_pitch 0.058
 add_pdn_connect -grid core -layers {M5 M6} -cut_pitch 0.058
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
@@ -36,7 +39,6 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x32} -halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5} -cut_pitch 0.058
 add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch 0.058
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 

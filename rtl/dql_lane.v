@@ -92,7 +92,7 @@ module dql_lane (
     assign magnitude_normalized = magnitude[6:0] << (3'd7 - leading);
 
     reg       decode_sign;
-    reg [6:0] decode_magnitude;
+    reg [6:1] decode_magnitude;          // bit 0 is always zero
     reg [2:0] decode_leading;
     reg       decode_fp4;
     reg [7:0] decode_exponent;
@@ -101,7 +101,7 @@ module dql_lane (
 
     always @(posedge clk_decode) begin
         decode_sign      <= code_sign ^ scale[15];
-        decode_magnitude <= magnitude_normalized;
+        decode_magnitude <= magnitude_normalized[6:1];
         decode_leading   <= leading;
         decode_fp4       <= format_fp4;
         decode_exponent  <= scale[14:7];
@@ -129,7 +129,9 @@ module dql_lane (
     wire [8:0]  exponent_base;
 
     assign multiplicand = {1'b1, decode_fraction};
-    assign multiplier   = {1'b1, decode_magnitude};
+    // A leading one in bit 7 comes only from the INT8 code -128, whose lower bits are zero, so the
+    // normalized magnitude's bit 0 is never set and is not registered.
+    assign multiplier   = {1'b1, decode_magnitude, 1'b0};
 
     genvar row;
     generate

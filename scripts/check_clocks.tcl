@@ -74,6 +74,14 @@ if {[get_clocks -quiet clk] eq ""} {
     stop "constraints/$mode.sdc defines no clock clk"
 }
 set_propagated_clock [all_clocks]
+# OpenSTA drops the ICG's rising arc once SE is a constant, so in shift every
+# register behind a gate would lose its clock. scan_en is freed for the tree's
+# measurement only. It selects no clock path, and the ICG's CLK to GCLK delay
+# does not depend on it.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    puts "clocks $label: scan_en case analysis removed to measure the tree through the clock gates"
+}
 # The tree is measured at nominal delays. The SDC's derates are on-chip
 # variation margins for the timing checks, not part of the tree's targets.
 unset_timing_derate
@@ -162,8 +170,6 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
         lappend flops [list $arrival $name]
     }
 }
-# OpenSTA drops the ICG's unconditional rising arc once SE is a constant, as
-# scan_en is in shift, so registers behind a gate then get no rising edge.
 if {[llength $unclocked]} {
     puts "clocks $label: no rising clk edge at [llength $unclocked] register clock pins, among them [join [lrange [lsort $unclocked] 0 2] {, }]"
     stop "[llength $unclocked] registers of clk get no rising edge in $mode, so their insertion delay cannot be measured"

@@ -31,6 +31,8 @@ set core [$block getCoreArea]
 # TARGETS
 set utilization_band {30.0 80.0}        ;# a sane band before freeze, in percent
 set utilization_target 54.0             ;# at freeze, after routing
+set frozen_core {144.99 217.35}         ;# width and height fixed at RTL freeze
+set aspect_ratio 1.5                    ;# height over width, long sides east and west
 set halo_x 1.08                         ;# no standard cell this close to a macro's side
 set halo_y 0.54                         ;# or to its top and bottom
 set channel 6.0                         ;# free of other macros at each pin edge
@@ -38,6 +40,17 @@ set corner_reach 5.0                    ;# clk within this distance of the south
 set slvt_limit 25.0                     ;# percent of standard cells
 set signal_layers {M2 M3 M4 M5 M6 M7}
 set supply_layers {M8 M9}
+
+# OUTLINE
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+lassign $frozen_core frozen_width frozen_height
+if {abs($core_width - $frozen_width) > 0.01 || abs($core_height - $frozen_height) > 0.01} {
+    problem [format "core is %.2f x %.2f um, not the frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
+}
+if {abs($core_height / $core_width - $aspect_ratio) > 0.01} {
+    problem [format "core height over width is %.3f, not %.1f" [expr {$core_height / $core_width}] $aspect_ratio]
+}
 
 # INSTANCES
 set macros {}

@@ -15,10 +15,11 @@ UTIL_DB ?= $(FINAL_DB)
 VT_DB ?= $(FINAL_DB)
 
 # LIMITS
-# The utilization band narrows to 53 55 at RTL freeze.
+# The outline is frozen for 54% after routing, and the routed design must
+# stay within two points of it.
 CLOCK_LATENCY_LIMIT ?= 350
 CLOCK_SKEW_LIMIT ?= 80
-UTIL_BAND ?= 40 70
+UTIL_BAND ?= 52 56
 VT_SLVT_LIMIT ?= 25
 
 # CLOCK SESSIONS

@@ -68,6 +68,9 @@ check's failing demonstration.
 our own checks (`check-scan-shift`, `check-clocks`, `check-utilization`,
 `check-vt`); it takes hours and runs outside CI.
 
+`make handoff`, also part of `make signoff`, writes the integrator's views of the
+final layout (GDS, LEF, netlist, SPEF, SDC, SS and FF Liberty) to `build/flow/handoff/`.
+
 Other targets: `make place` (flow to detailed placement), `make loop-report`
 (the window request loop's path), `make picture` (doc/layout.png from the
 placed database).
