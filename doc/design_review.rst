@@ -99,7 +99,8 @@ section Verification and the records in runs/.
        54.9% at placement and 57 to 62% after the kit's usual growth.
      - high
      - The outline is derived from the routed cell area of the first full pass
-       and fixed at RTL freeze; the trial uses 140 x 210 um.
+       (r03) and fixed at RTL freeze at 144.99 x 217.35 um; the trial used
+       140 x 210 um.
      - the floorplan check in CI and the utilization script at freeze
    * - 10
      - A hand-built clock trunk makes the tree builder treat the tap nets

@@ -1,6 +1,6 @@
 set corners {SS FF}
 source flow/setup.tcl
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 source flow/settings.tcl
 source flow/reports.tcl
 

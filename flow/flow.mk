@@ -35,7 +35,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.txt
 endef
 
-.PHONY: synth scan floorplan gplace stitch place cts grt route final gds early check-floorplan check-floorplan-bad ci-flow FORCE
+.PHONY: synth scan floorplan gplace stitch place cts grt route eco final gds early check-floorplan check-floorplan-bad ci-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 scan: $(FLOW_DIR)/1_scan.odb
@@ -46,6 +46,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_grt.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -125,9 +126,17 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_grt.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,5_route,$(OPENROAD) -exit flow/detail_route.tcl)
 
+# TIMING ECO ON THE ROUTED BLOCK
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.stamp
+	$(call run_stage,5_eco,$(OPENROAD) -exit flow/eco.tcl)
+	@cat $(FLOW_DIR)/5_eco_report.txt
+
 # FILL, FINAL DATABASE AND GDS
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/5_route.odb flow/final.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_eco.odb FORCE
+	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/5_eco.odb flow/final.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
 	$(call run_stage,6_final,$(OPENROAD) -exit flow/final.tcl)

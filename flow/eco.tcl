@@ -1,0 +1,188 @@
+set corners {SS FF}
+source flow/setup.tcl
+
+# EXTRACTION
+# extract_parasitics rewrites the wires it measures and loses the router's
+# patches, so a routed database is extracted in a session of its own that
+# writes only a SPEF. The stage runs itself again with ECO_EXTRACT set for it.
+if {[info exists ::env(ECO_EXTRACT)]} {
+    lassign $::env(ECO_EXTRACT) database spef
+    read_db $database
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    exit
+}
+proc extract {database spef} {
+    set ::env(ECO_EXTRACT) [list $database $spef]
+    exec openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+    unset ::env(ECO_EXTRACT)
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+read_db $out/5_route.odb
+source flow/settings.tcl
+source flow/reports.tcl
+set block [ord::get_db_block]
+
+# Fillers are placed only by the final stage.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        fail "5_route.odb holds filler cells"
+    }
+}
+
+# TIMING BEFORE REPAIR
+extract $out/5_route.odb $out/5_eco_before.spef
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+stage_report 5_eco_before_repair
+
+# STATE BEFORE REPAIR
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+    }
+    return $states
+}
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+set cells_before [cell_states $block]
+set pins_before [net_pins $block]
+
+# REPAIR
+# Nets the repair changes are timed on global route estimates until the
+# route is extracted again. The incremental session must be open before
+# repair_timing, which crashed in the router's pin grid without it. Hold is
+# mended by buffers only.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+
+# LEGALISATION
+# Every cell the repair left as it was is locked, so that detailed placement
+# moves only new and resized cells and the routed wires stay valid.
+set cells_after [cell_states $block]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+require_supplies
+
+# CHANGES
+set cells_after [cell_states $block]
+set added 0
+set resized 0
+set moved 0
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+        incr resized
+    } elseif {[dict get $cells_before $name] ne $state} {
+        incr moved
+    }
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+    if {![dict exists $cells_after $name]} { incr removed }
+}
+
+# WIRES TO REROUTE
+# Every net whose pins changed, moved or are new loses its wire.
+set rerouted 0
+dict for {name pins} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, $rerouted nets to route"
+
+# DETAILED ROUTE
+# On a routed block the router can stop with DRT-1231 on a pin of a net the
+# repair did not touch. That net loses its wire as well and the route is run
+# again.
+set attempts 0
+while {[catch {tee -variable messages [list detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1]} error]} {
+    if {![regexp {Pin (\S+) does not have access point} "$messages $error" -> pin_name] || [incr attempts] > 2} {
+        fail "detailed_route: $error"
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "detailed_route: no net found on $pin_name"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+    puts "eco: rerouting [[$iterm getNet] getName] for pin access at $pin_name"
+}
+
+set markers 0
+if {[file exists $out/5_eco_drc.rpt]} {
+    set file [open $out/5_eco_drc.rpt]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type*" [string trim $line]]} { incr markers }
+    }
+    close $file
+}
+puts "eco: detailed route left $markers violations"
+
+# ANTENNAS
+tee -variable messages [list check_antennas -report_file $out/5_eco_antenna.rpt]
+if {![regexp {Found 0 net violations} $messages] || ![regexp {Found 0 pin violations} $messages]} {
+    fail "check_antennas reports violations or did not run"
+}
+
+write_db $out/5_eco.odb
+
+# TIMING AFTER REPAIR
+extract $out/5_eco.odb $out/5_eco.spef
+stage_report 5_eco_after_repair
+
+# SUMMARY
+set file [open $out/5_eco_before_repair_report.txt]
+set before [lsearch -all -inline -regexp [split [read $file] "\n"] {^\S+\s+(setup|hold)\s+worst}]
+close $file
+set file [open $out/5_eco_after_repair_report.txt]
+set after [string trim [read $file]]
+close $file
+set file [open $out/5_eco_report.txt w]
+puts $file "before repair (5_route.odb, extracted)"
+puts $file [join $before "\n"]
+puts $file "after repair (5_eco.odb, extracted)"
+puts $file $after
+puts $file "cells added $added, resized $resized, moved $moved, removed $removed"
+puts $file "nets routed again $rerouted, violations left $markers"
+close $file

@@ -8,43 +8,49 @@ round-to-nearest-even and hands the matrix unit one row of 32 BF16 values a
 cycle. It is a flat ASAP7 hard macro at 937.5 ps (1,066.7 MHz) with an 8-bit
 register ring on its own 5 ns clock.
 
-![Placed layout, run r02](doc/layout.png)
+![Placed layout, run r05](doc/layout.png)
 
-The picture is the trial placement of run r02 (140 x 210 um core, code banks in
-two columns on the west side, scale banks beside them, lanes to the east).
+The picture is the placement of run r05 (frozen 144.99 x 217.35 um core, code
+banks in two columns on the west side, scale banks beside them, lanes to the
+east).
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through
-detailed placement are in place, and CI holds them through scan stitching.
-A first full pass (run r03) has routed and streamed the block, but its clock
-tree misses the skew and insertion limits, setup and hold miss by a few
-picoseconds after extraction, and the sign-off command's full run has not been
-made on it. The sign-off command's first whole run on that layout (run r04)
-gave SIGNOFF FAIL with 23 checks passing; the six failing checks stand in
-`signoff/pending`. The outline is fixed only at RTL freeze, which is not
-declared.
+The design is not signed off. RTL freeze is declared at commit c47de83 with
+the outline fixed at a core of 144.99 x 217.35 um (2,685 sites by 805 rows) and
+a die of 149.31 x 221.67 um. The outline gives 54% for the 17,022.5 um2 of
+cells, taps and macros that the first full pass (r03) routed. From here on an
+RTL change needs a reason from a report, a review or a failing test.
+
+The second full pass (run r05) routed and streamed the frozen layout, and the
+sign-off command gave SIGNOFF FAIL with 23 checks passing. Hold misses by
+13.9 ps at FF and 8.7 ps at SS, because the ECO stage that repairs it did not
+finish its route. Clock-pin slew misses on 9 pins, and `check-clocks` measures
+98.7 ps of skew at SS. Each miss stands in `signoff/pending`.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
-| bit-exact against the reference model | every row of 11 bench runs matches | bench, e8a519d |
-| one row per cycle sustained (interval at most 100%) | 100% over 3,035 rows, all formats, both orientations, two tile switches | bench `workload`, e8a519d |
-| first row at most 10 cycles after acceptance | 9 cycles at every alignment | bench `workload`, e8a519d |
-| mutants (26 of 30, 14 of 20 in control) | 30 of 30, 19 of 20 | mutants, e8a519d |
-| coverage 90% of lines and branches | 100% lines, 99.8% branches | coverage, e8a519d |
-| core clock 937.5 ps met at SS with 5% OCV | +23.2 ps at placement, ideal clocks | r02, f02de67 |
-| hold met at FF | -1.8 ps after routing (flow's extracted report) | r03, cb43754; open |
-| ring clock 5 ns | +2,512 ps at placement | r02, f02de67 |
-| full scan, clock gating | 13,396 of 13,400 flops are scan flops (the 4 not are reset synchronizers); 74 clock gates; 16 chains shift a pattern through on the routed netlist | r03, cb43754 |
-| clock skew 80 ps, insertion 350 ps from the corner pin | 87.7 ps and 372.0 ps at SS after routing | r03, cb43754; open |
-| SLVT at most 25% of cells | 0.8% after routing | r03, cb43754 |
-| outline 1.5:1 at 54%, fixed at freeze | trial 140 x 210 um, 57.9% after routing | r03, cb43754; open until freeze |
-| pins: operand east, fill and descriptor west, ring south, clock southwest | held by `make check-floorplan` | r02, f02de67 |
-| signals M1 to M7 (we use M2 to M7), M8 and M9 for power | held by `make check-floorplan` | r02, f02de67 |
-| static IR drop 2% per rail | 1.1% | r04 (sign-off), cb43754 |
-| GDS, LEF, netlist, SS and FF timing models | GDS and netlist of r03 (LVS passes, 79 DRC markers); LEF and timing models not built | r04; open |
+| bit-exact against the reference model | every row of 11 bench runs matches | r05 sign-off run, c47de83 |
+| one row per cycle sustained (interval at most 100%) | 100% over 3,035 rows, all formats, both orientations, two tile switches | bench `workload`, r05, c47de83 |
+| first row at most 10 cycles after acceptance | 9 cycles at every alignment | bench `workload`, r05, c47de83 |
+| mutants (26 of 30, 14 of 20 in control) | 30 of 30, 19 of 20 | r05, c47de83 |
+| coverage 90% of lines and branches | 100% lines, 99.8% branches | r05, c47de83 |
+| core clock 937.5 ps met at SS with 5% OCV | +21.4 ps setup at SS (func), extracted | r05, c47de83 |
+| hold met at FF (and SS) | -13.9 ps at FF on 145 endpoints, -8.7 ps at SS on one | r05, c47de83; open |
+| ring clock 5 ns | met; worst setup in func at SS is on clk | r05, c47de83 |
+| full scan, clock gating | 13,300 of 13,304 flops are scan flops (the 4 not are reset synchronizers); 16 chains shift a pattern through on the routed netlist | r05, c47de83 |
+| clock skew 80 ps, insertion 350 ps from the corner pin | skew 98.7 / 71.4 / 78.9 ps at SS / FF / TT; insertion 346.2 ps at SS | r05 `check-clocks`, c47de83; skew open |
+| clock-pin slew 60 ps (sign-off clocks check) | 83.6 ps at TT on 9 pins | r05, c47de83; open |
+| SLVT at most 25% of cells | 3.3% | r05 `check-vt`, c47de83 |
+| outline 1.5:1 at 54%, fixed at freeze | 144.99 x 217.35 um core; 52.9% after routing | r05, c47de83 |
+| pins: operand east, fill and descriptor west, ring south, clock southwest | held by `make check-floorplan` | r05, c47de83 |
+| signals M1 to M7 (we use M2 to M7), M8 and M9 for power | held by `make check-floorplan` and the sign-off routing check | r05, c47de83 |
+| static IR drop 2% per rail | 1.96% (VDD), 1.61% (VSS) | r05, c47de83 |
+| DRC and LVS | 0 judged DRC markers, LVS passes, 0 router violations | r05, c47de83 |
+| GDS, LEF, netlist, SS and FF timing models | all written by `make handoff` from the r05 layout, which is not signed off | r05, c47de83 |
 
-About 52,000 cells and 13,400 flops after synthesis; the run records in
+About 50,800 cells and 13,300 flops after synthesis, 63,456 placed after the
+tree and repair; power 55.4 mW on the workload at TT. The run records in
 `runs/` give the details and how each figure was made.
 
 ## Tools
