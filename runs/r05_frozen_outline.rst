@@ -1,7 +1,7 @@
 Frozen outline and second full pass (r05)
 =========================================
 
-Commit c47de83 applied the outline derived from r03 and the fixes that r04
+Commit 9e1a836 applied the outline derived from r03 and the fixes that r04
 called for, and the flow ran from synthesis to GDS on 8 threads, now with a
 timing ECO stage on the routed database. The sign-off command and our own
 checks then ran on the result, as ``make signoff`` runs them.

@@ -3,4 +3,4 @@ r01,2026-12-24,6a8ebf8,detailed placement,-23.1,-76.6,not timed (ideal clocks),n
 r02,2026-12-24,f02de67,detailed placement,+23.2,0.0,not timed (ideal clocks),not routed,not routed,7970.0 (synthesized),52069 synthesized,nibble select moved into the staged register (r02_nibble_select.rst); early sign-off PARTIAL with 5 of 5 passing
 r03,2026-12-24,cb43754,routed and streamed (GDS),-5.5 (SS),-5.5 (SS),-1.8 (FF); +14.0 (SS),0 (global route),3 (router),17022 (design area with macros),67723 (routed netlist),first full pass; flow's own extracted report; sign-off command not run yet (r03_first_full_pass.rst)
 r04,2026-12-24,9e7a201,full sign-off run on r03 (SIGNOFF FAIL),-5.5 (SS),-5.5 (SS),-1.8 (FF),0 (global route),3 router; 79 DRC (M6.W.2),10531 (cells),67723 placed,23 checks pass; routing drc slack clocks electrical record fail (r04_first_signoff.rst)
-r05,2026-12-24,c47de83,routed and streamed; full sign-off run (SIGNOFF FAIL),+21.4 (SS),0.0,-13.9 (FF); -8.7 (SS),0 (global route),0 router; 0 judged DRC,10187.8 (cells),63456 placed,frozen outline 144.99 x 217.35 um at 52.9%; routing drc electrical fixed; hold and clock slew open; ECO stage stopped (r05_frozen_outline.rst)
+r05,2026-12-24,9e1a836,routed and streamed; full sign-off run (SIGNOFF FAIL),+21.4 (SS),0.0,-13.9 (FF); -8.7 (SS),0 (global route),0 router; 0 judged DRC,10187.8 (cells),63456 placed,frozen outline 144.99 x 217.35 um at 52.9%; routing drc electrical fixed; hold and clock slew open; ECO stage stopped (r05_frozen_outline.rst)
