@@ -79,6 +79,14 @@ What is open
   path. The ECO stage must route its buffers without the DRT-1231 stop, for
   example by legalizing the new buffers away from the corner-turn flops' pins
   before routing.
+* The ECO stage costs about as much as a full detailed route. A separate
+  trial on the r03 route (23 added cells, 56 nets to reroute, 4 threads) spent
+  6.2 minutes in pin access and 26.8 in the router's first pass, peaked at
+  27.3 GB and was stopped 41.5 minutes in, because the router's first passes
+  sweep the whole die. It cannot run beside another route on this machine.
+* ``flow/detail_route.tcl`` passes the antenna report's path inside braces,
+  so ``5_route_antenna.rpt`` is never written. The check itself reads the
+  tool's messages and still fails on any violation.
 * Clock skew 98.7 ps at SS (``check-clocks``) against 80 ps. Insertion delay
   (346.2 ps) now meets its limit. The gated corner-turn and skid branches
   still arrive earliest, so they need delay at their roots.
