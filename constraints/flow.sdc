@@ -15,3 +15,9 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports {scan_en test_mode}] -to [all_outputs]
 # Through the test bypass the reset pins reach the handshake outputs, a path that exists only in shift, where sign-off times it against the 10 ns clock.
 set_false_path -setup -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
+
+# SRAM HOLD MARGIN
+# Hold into the SRAMs is repaired to 28 ps, 20 ps more than elsewhere. Their clock
+# wires are long, and extraction after detailed routing took 22 ps of hold
+# slack at FF from the SRAM write-data pins of the second full pass.
+set_clock_uncertainty -hold 28 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && is_clock == 1"]

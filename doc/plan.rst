@@ -374,6 +374,28 @@ about 300 ps of insertion delay against the limit of 350 ps, 80 ps of skew at
 most, and every flop on a port path within 46.9 ps (5% of the period) of the mean
 arrival.
 
+The tree builder hangs each clock gate on the upper tree by an estimate of the
+subtree below it, and in run r05 the gated groups' mean arrivals ranged from
+298 ps to 393 ps at SS, which left 98.7 ps of skew after routing. The clock tree
+stage therefore balances the tree before timing repair:
+
+* A leaf net whose registers span more than 60 um is cut into pieces of about
+  40 um, each driven by a copy of its leaf buffer. The tree builder had left a
+  few such nets, one over 166 um of a column of corner-turn scale flops, whose
+  far pins had the worst arrival and the worst clock slew.
+* The target is 25 ps below the 98th percentile of the register arrivals. A gate
+  more than 20 ps late moves up the tree one level at a time while that brings
+  it nearer the target.
+* Gates and then leaf buffers whose registers arrive early get LVT delay
+  buffers (``BUFx2``, about 20 ps each at SS) at their inputs, as many as the
+  distance to the target calls for. The leaf pass runs three times, with the
+  buffer's delay measured again after each.
+
+Timing repair in the flow mends hold into the SRAMs with 20 ps more margin than
+elsewhere (the flow's constraints give their clock pins 28 ps of hold
+uncertainty). Their clock wires are long, and extraction after detailed routing
+took 22 ps of hold slack at FF from the SRAM write-data pins in run r05.
+
 Note that the global router keeps only the tree's upper nets on M5 and M6. Leaf
 nets are routed as signals, mostly on M2 and M3.
 

@@ -132,6 +132,221 @@ foreach inst $srams {
     puts [format "cts: %s clock %+.1f ps from the mean of %.1f ps at SS, from %s" [$inst getName] $error $mean [[$input getNet] getName]]
 }
 
+# CLOCK BALANCE
+# The tree builder leaves the clock gates' subtrees 300 to 395 ps deep at SS,
+# because it places each gate on the upper tree by an estimate of its
+# subtree, and it leaves a few leaf nets that straggle over half the core.
+# Long leaf nets are split first. Each clock gate or leaf buffer whose
+# registers arrive early then gets delay buffers at its input, and a gate
+# that arrives late moves up the tree, until every group sits near a common
+# target.
+set sink_masters {^(SDF|DFF)}
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_index 0
+
+proc tree_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    return ""
+}
+
+proc tree_input {inst} {
+    foreach name {A CLK} {
+        set term [$inst findITerm $name]
+        if {$term ne "NULL"} { return $term }
+    }
+    return ""
+}
+
+proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Clock pins of the core clock's registers and SRAMs, each with the cell that
+# drives it and the clock gate above it, if any.
+proc core_sinks {} {
+    global sink_masters
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_clock == 1"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {!([$master isBlock] || [regexp $sink_masters [$master getName]])} continue
+        if {[$iterm isOutputSignal]} continue
+        set driver [tree_driver $iterm]
+        if {$driver eq ""} continue
+        set gate ""
+        set root ""
+        set term $iterm
+        while {1} {
+            set net [$term getNet]
+            if {[llength [$net getBTerms]]} {
+                set root [[lindex [$net getBTerms] 0] getName]
+                break
+            }
+            set cell [tree_driver $term]
+            if {$cell eq ""} break
+            if {$gate eq "" && [is_gate $cell]} { set gate $cell }
+            set term [tree_input $cell]
+            if {$term eq ""} break
+        }
+        if {$root ne "clk"} continue
+        lappend sinks [list $pin $driver $gate]
+    }
+    return $sinks
+}
+
+proc sink_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk SS]]
+}
+
+# Mean SS arrival of each group, keyed by the driver or by the gate.
+proc group_means {sinks key} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set sums {}
+    foreach sink $sinks {
+        lassign $sink pin driver gate
+        set name [expr {$key eq "gate" ? $gate : $driver}]
+        if {$name eq ""} continue
+        dict lappend sums $name [sink_arrival $pin]
+    }
+    set means {}
+    dict for {name times} $sums {
+        dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+proc arrival_spread {sinks} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set times [lsort -real [lmap sink $sinks {sink_arrival [lindex $sink 0]}]]
+    return [list [lindex $times 0] [lindex $times end] \
+        [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]]
+}
+
+proc insert_delay {iterm} {
+    global block delay_master delay_index
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $delay_master "clock_delay_$delay_index"]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clock_delay_net_$delay_index"]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    incr delay_index
+}
+
+# Leaf nets
+# A leaf net that spans more than 60 um is cut into pieces along its long
+# side, each with a copy of the leaf buffer at its centre.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach driver [lsort -unique [lmap sink [core_sinks] {lindex $sink 1}]] {
+    if {[is_gate $driver] || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set output [[$driver findITerm Y] getNet]
+    set loads [lmap term [$output getITerms] {expr {[$term isOutputSignal] ? [continue] : $term}}]
+    set xs [lmap term $loads {lindex [$term getAvgXY] 1}]
+    set ys [lmap term $loads {lindex [$term getAvgXY] 2}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set span [expr {max($width, $height)}]
+    if {$span <= 60.0} continue
+    set axis [expr {$width > $height ? 1 : 2}]
+    set order [lsort -real -index 0 [lmap term $loads {list [lindex [$term getAvgXY] $axis] $term}]]
+    set pieces [expr {int(ceil($span / 40.0))}]
+    set size [expr {int(ceil(double([llength $order]) / $pieces))}]
+    set parent [[tree_input $driver] getNet]
+    for {set start 0} {$start < [llength $order]} {incr start $size} {
+        set piece [lmap entry [lrange $order $start [expr {$start + $size - 1}]] {lindex $entry 1}]
+        set x [expr {round([tcl::mathop::+ {*}[lmap term $piece {lindex [$term getAvgXY] 1}]] / [llength $piece])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap term $piece {lindex [$term getAvgXY] 2}]] / [llength $piece])}]
+        if {$start == 0} {
+            $driver setLocation $x $y
+            continue
+        }
+        set copy [odb::dbInst_create $block [$driver getMaster] "clock_split_$split"]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $parent
+        set net [odb::dbNet_create $block "clock_split_net_$split"]
+        $net setSigType CLOCK
+        [$copy findITerm Y] connect $net
+        foreach term $piece {
+            $term disconnect
+            $term connect $net
+        }
+        incr split
+    }
+    puts [format "cts: leaf %s spans %.1f um, cut into %d" [$driver getName] $span $pieces]
+}
+
+# Target
+set sinks [core_sinks]
+lassign [arrival_spread $sinks] earliest latest upper
+puts [format "cts: before balancing, %d sinks from %.1f to %.1f ps at SS, 98th percentile %.1f" [llength $sinks] $earliest $latest $upper]
+set target [expr {$upper - 25.0}]
+
+# Late gates move up one level at a time while that brings them nearer the target.
+dict for {gate mean} [group_means $sinks gate] {
+    set input [tree_input $gate]
+    set error [expr {$mean - $target}]
+    while {$error > 20.0} {
+        set upper_cell [tree_driver $input]
+        if {$upper_cell eq "" || ![string match BUF* [[$upper_cell getMaster] getName]]} break
+        set previous [$input getNet]
+        $input disconnect
+        $input connect [[tree_input $upper_cell] getNet]
+        set moved [expr {[dict get [group_means [lsearch -all -inline -exact -index 2 $sinks $gate] gate] $gate] - $target}]
+        if {abs($moved) >= abs($error)} {
+            $input disconnect
+            $input connect $previous
+            break
+        }
+        puts [format "cts: gate %s moved up from %+.1f to %+.1f ps off the target" [$gate getName] $error $moved]
+        set error $moved
+    }
+}
+
+# Early groups get delay buffers, first at the gates and then at the leaves.
+set step 20.0
+foreach key {gate driver driver driver} {
+    set added 0
+    set before [group_means $sinks $key]
+    dict for {name mean} $before {
+        if {[is_gate $name] != ($key eq "gate")} continue
+        set count [expr {int(round(($target - $mean) / $step))}]
+        if {$count <= 0} continue
+        for {set index 0} {$index < $count} {incr index} {
+            insert_delay [tree_input $name]
+        }
+        dict set count_by $name $count
+        incr added $count
+    }
+    if {$added == 0} continue
+    # The delay of one buffer is measured from the groups that moved.
+    set after [group_means $sinks $key]
+    set gained {}
+    dict for {name count} $count_by {
+        lappend gained [expr {([dict get $after $name] - [dict get $before $name]) / $count}]
+    }
+    set step [expr {[tcl::mathop::+ {*}$gained] / [llength $gained]}]
+    unset count_by
+    puts [format "cts: %d delay buffers at %s inputs, %.1f ps each" $added $key $step]
+}
+lassign [arrival_spread $sinks] earliest latest upper
+puts [format "cts: after balancing, from %.1f to %.1f ps at SS, 98th percentile %.1f" $earliest $latest $upper]
+detailed_placement
+
 # TIMING REPAIR
 # Port budgets follow the tree, so the SDC is read again now that it is
 # built and at_mean_arrival can name a reference register.

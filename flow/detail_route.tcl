@@ -19,7 +19,7 @@ puts "detail_route: $markers violations left"
 
 # ANTENNAS
 # The technology LEF has no antenna rules, so this must find nothing.
-tee -variable messages {check_antennas -report_file $out/5_route_antenna.rpt}
+tee -variable messages [list check_antennas -report_file $out/5_route_antenna.rpt]
 if {![regexp {Found 0 net violations} $messages] || ![regexp {Found 0 pin violations} $messages]} {
     fail "check_antennas reports violations or did not run"
 }

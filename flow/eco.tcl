@@ -131,9 +131,11 @@ puts "eco: $added cells added, $resized resized, $moved moved, $removed removed,
 # DETAILED ROUTE
 # On a routed block the router can stop with DRT-1231 on a pin of a net the
 # repair did not touch. That net loses its wire as well and the route is run
-# again.
+# again. The router sweeps the whole block even for a few nets, so it runs
+# only when a net lost its wire.
+file delete -force $out/5_eco_drc.rpt
 set attempts 0
-while {[catch {tee -variable messages [list detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1]} error]} {
+while {$rerouted > 0 && [catch {tee -variable messages [list detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1]} error]} {
     if {![regexp {Pin (\S+) does not have access point} "$messages $error" -> pin_name] || [incr attempts] > 2} {
         fail "detailed_route: $error"
     }

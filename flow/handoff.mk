@@ -48,11 +48,14 @@ $(HANDOFF_DIR)/nantahala_dql_%.lib: $(HANDOFF_INPUTS) $(FLOW_DIR)/handoff_func.s
 	$(call run_stage,handoff_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(FLOW_DIR)/handoff_func.sdc \
 		$(OPENROAD) -exit flow/handoff_model.tcl)
 
+# The SS session writes the SDC as well.
+$(HANDOFF_DIR)/nantahala_dql.sdc: $(HANDOFF_DIR)/nantahala_dql_SS.lib
+	@test -s $@ || { echo "handoff: $@ was not written with the SS model"; exit 1; }
+
 # NETLIST, PARASITICS, LAYOUT AND CONSTRAINTS
 $(HANDOFF_DIR)/nantahala_dql.v: $(FLOW_DIR)/6_final.v
 $(HANDOFF_DIR)/nantahala_dql.spef: $(FLOW_DIR)/6_final.spef
-$(HANDOFF_DIR)/nantahala_dql.sdc: constraints/func.sdc
-$(HANDOFF_DIR)/nantahala_dql.v $(HANDOFF_DIR)/nantahala_dql.spef $(HANDOFF_DIR)/nantahala_dql.sdc:
+$(HANDOFF_DIR)/nantahala_dql.v $(HANDOFF_DIR)/nantahala_dql.spef:
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
