@@ -109,7 +109,9 @@ section Verification and the records in runs/.
      - high
      - The tree builder starts at the corner pin, with clock wires on M5 and M6,
        coarse clock gates, and the SRAM clock pins hung on the register tree
-       after the tree is built.
+       after the tree is built. The builder alone still left 98.7 ps of routed
+       skew (r05), so the clock tree stage then balances the gated groups and
+       leaves with delay buffers (plan, section Floorplan).
      - the skew and insertion-delay script at every corner; the sign-off clock
        check
    * - 11

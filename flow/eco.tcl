@@ -87,6 +87,13 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# New cells keep a site clear on either side. In r05 a hold buffer legalized
+# against a corner-turn flop left the flop's D pin without an access point
+# (DRT-1231) after 28 minutes of routing.
+set new_cells [lmap inst [$block getInsts] {expr {[dict exists $cells_before [$inst getName]] ? [continue] : [$inst getName]}}]
+if {[llength $new_cells]} {
+    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
 foreach inst $locked {
