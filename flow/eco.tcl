@@ -38,7 +38,94 @@ foreach inst [$block getInsts] {
 extract $out/5_route.odb $out/5_eco_before.spef
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+# The flow's extra hold margin at the SRAM clock pins covers the error of
+# the estimates before routing. The ECO works on extracted wires, so the
+# SRAMs are timed with the clock's own uncertainty, as in sign-off.
+unset_clock_uncertainty -hold [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && is_clock == 1"]
 stage_report 5_eco_before_repair
+
+# THRESHOLD SWAPS
+# The kit's LVT, RVT and SLVT cells differ only in their implant, so a swap
+# between them leaves every pin and wire where it was. Setup and hold are
+# first mended this way: a cell on a failing setup path moves one step
+# faster (RVT to LVT, LVT to SLVT) if its hold slack allows, and one on a
+# failing hold path one step slower if its setup slack allows. Clock gates,
+# the clock tree and the reset synchronizers keep their cells.
+set swap_margin 5.0
+set guard 30.0
+proc swapped_master {cell step} {
+    set name [get_property $cell ref_name]
+    if {[regexp {^(DFF|ICG|TAP|FILL|DECAP)} $name]} { return "" }
+    if {[string match SDF* $name] && $step > 0} { return "" }
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base vt]} { return "" }
+    set order {R L SL}
+    set index [expr {[lsearch $order $vt] + $step}]
+    if {$index < 0 || $index > 2} { return "" }
+    return "$base[lindex $order $index]"
+}
+
+# Cells of a path's data part, from the endpoint back to the launching
+# register or port. A scan path from one register's output to the next one's
+# scan input has no cell between them, so the launching scan register is
+# taken as well and may only be slowed.
+proc data_cells {path_end} {
+    set cells {}
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} break
+        set inst [$iterm getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend cells [$pin instance]
+            break
+        }
+        if {[regexp {^(DFF|ICG)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} break
+        set output ""
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal]} { set output [$term getNet] }
+        }
+        if {$output eq "" || [$output getSigType] eq "CLOCK"} break
+        set cell [$pin instance]
+        if {[lsearch -exact $cells $cell] < 0} { lappend cells $cell }
+    }
+    return $cells
+}
+
+proc pin_slack {cell side} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_$side]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set swaps 0
+foreach {side step other} {max 1 min min -1 max} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set ends [find_timing_paths -path_delay $side -group_path_count 10000 -endpoint_path_count 1 -slack_max $swap_margin]
+        if {![llength $ends]} break
+        # Paths found before a swap are stale after it, so the cells are
+        # gathered first.
+        set cells {}
+        foreach path_end $ends {
+            foreach cell [data_cells $path_end] {
+                if {[lsearch -exact $cells $cell] < 0} { lappend cells $cell }
+            }
+        }
+        set changed 0
+        foreach cell $cells {
+            set master [swapped_master $cell $step]
+            if {$master eq "" || [pin_slack $cell $other] < $guard} continue
+            replace_cell $cell $master
+            incr changed
+        }
+        incr swaps $changed
+        puts "eco: $side pass $pass, [llength $ends] endpoints under $swap_margin ps, $changed cells swapped"
+        if {$changed == 0} break
+    }
+}
+puts "eco: $swaps threshold swaps"
+
 
 # STATE BEFORE REPAIR
 proc cell_states {block} {
@@ -69,10 +156,11 @@ set pins_before [net_pins $block]
 # Nets the repair changes are timed on global route estimates until the
 # route is extracted again. The incremental session must be open before
 # repair_timing, which crashed in the router's pin grid without it. Hold is
-# mended by buffers only.
+# mended by buffers only. What the threshold swaps leave is repaired without
+# margin, since any change here costs a detailed route of the whole block.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
 
 # LEGALISATION
 # Every cell the repair left as it was is locked, so that detailed placement
@@ -192,6 +280,7 @@ puts $file "before repair (5_route.odb, extracted)"
 puts $file [join $before "\n"]
 puts $file "after repair (5_eco.odb, extracted)"
 puts $file $after
+puts $file "threshold swaps $swaps"
 puts $file "cells added $added, resized $resized, moved $moved, removed $removed"
 puts $file "nets routed again $rerouted, violations left $markers"
 close $file
