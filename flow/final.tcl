@@ -34,4 +34,6 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+# The SRAMs' extra hold margin serves only the estimates before routing.
+unset_clock_uncertainty -hold [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && is_clock == 1"]
 stage_report 6_final

@@ -4,3 +4,4 @@ r02,2026-12-24,f02de67,detailed placement,+23.2,0.0,not timed (ideal clocks),not
 r03,2026-12-24,cb43754,routed and streamed (GDS),-5.5 (SS),-5.5 (SS),-1.8 (FF); +14.0 (SS),0 (global route),3 (router),17022 (design area with macros),67723 (routed netlist),first full pass; flow's own extracted report; sign-off command not run yet (r03_first_full_pass.rst)
 r04,2026-12-24,9e7a201,full sign-off run on r03 (SIGNOFF FAIL),-5.5 (SS),-5.5 (SS),-1.8 (FF),0 (global route),3 router; 79 DRC (M6.W.2),10531 (cells),67723 placed,23 checks pass; routing drc slack clocks electrical record fail (r04_first_signoff.rst)
 r05,2026-12-24,9e1a836,routed and streamed; full sign-off run (SIGNOFF FAIL),+21.4 (SS),0.0,-13.9 (FF); -8.7 (SS),0 (global route),0 router; 0 judged DRC,10187.8 (cells),63456 placed,frozen outline 144.99 x 217.35 um at 52.9%; routing drc electrical fixed; hold and clock slew open; ECO stage stopped (r05_frozen_outline.rst)
+r06,2026-12-24,daa5d78,make signoff from a clean checkout (routed; ECO by threshold swaps; signoff FAIL on record only),+17.9 (SS),0.0,+0.3 (FF); +13.5 (SS),0 (global route),0 router; 0 judged DRC,10260.5 (cells),64414 placed,clock balancing (skew 64.0 ps at SS); hold and clock slew met; threshold-swap ECO (r06_clock_balance.rst)
