@@ -396,6 +396,13 @@ elsewhere (the flow's constraints give their clock pins 28 ps of hold
 uncertainty). Their clock wires are long, and extraction after detailed routing
 took 22 ps of hold slack at FF from the SRAM write-data pins in run r05.
 
+The ECO stage times the routed and extracted database and mends what is left
+by threshold swaps first. The kit's LVT, RVT and SLVT cells share their pin
+and obstruction shapes, so a swap leaves the wires valid. Buffers are added
+only for a violation that the swaps cannot mend, because the detailed route
+that they need sweeps the whole block and stopped twice on a pin without an
+access point (runs r05 and r06).
+
 Note that the global router keeps only the tree's upper nets on M5 and M6. Leaf
 nets are routed as signals, mostly on M2 and M3.
 
