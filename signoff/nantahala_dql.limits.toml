@@ -82,3 +82,7 @@ max = 100.0
 [[goal]]
 figure = "bench_first_row_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 33100.0
