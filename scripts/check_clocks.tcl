@@ -74,14 +74,6 @@ if {[get_clocks -quiet clk] eq ""} {
     stop "constraints/$mode.sdc defines no clock clk"
 }
 set_propagated_clock [all_clocks]
-# OpenSTA drops the ICG's rising arc once SE is a constant, so in shift every
-# register behind a gate would lose its clock. scan_en is freed for the tree's
-# measurement only. It selects no clock path, and the ICG's CLK to GCLK delay
-# does not depend on it.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    puts "clocks $label: scan_en case analysis removed to measure the tree through the clock gates"
-}
 # The tree is measured at nominal delays. The SDC's derates are on-chip
 # variation margins for the timing checks, not part of the tree's targets.
 unset_timing_derate

@@ -44,6 +44,15 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_en"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+# In shift, scan_en is timed as an input that the tester moves half a shift
+# period after the rising edge of clk.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [5.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
