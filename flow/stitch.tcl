@@ -4,14 +4,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# CLOCK DOMAINS
-# Each scan flop's clock is traced back through clock gates and buffers to
-# its port.
+# CLOCK DOMAINS AND GATES
+# Each scan flop's clock is traced back through buffers to its port. The
+# first clock gate on the way names the flop's group.
 proc clock_source {iterm} {
     set net [$iterm getNet]
+    set gate ""
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} {
-            return [[lindex [$net getBTerms] 0] getName]
+            set port [[lindex [$net getBTerms] 0] getName]
+            return [list $port [expr {$gate eq "" ? $port : $gate}]]
         }
         set driver ""
         foreach candidate [$net getITerms] {
@@ -22,6 +24,9 @@ proc clock_source {iterm} {
         }
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
+        if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+            set gate [$inst getName]
+        }
         set input ""
         foreach pin {CLK A} {
             set term [$inst findITerm $pin]
@@ -36,25 +41,32 @@ proc clock_source {iterm} {
     return ""
 }
 
-set core_flops {}
-set ring_flops {}
+set core_groups {}
+set ring_groups {}
+set flop_gate {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    switch [clock_source [$inst findITerm CLK]] {
-        clk { lappend core_flops $entry }
-        ring_clk { lappend ring_flops $entry }
+    lassign [clock_source [$inst findITerm CLK]] port gate
+    dict set flop_gate [$inst getName] $gate
+    switch $port {
+        clk { dict lappend core_groups $gate $entry }
+        ring_clk { dict lappend ring_groups $gate $entry }
         default { fail "[$inst getName] reaches neither clk nor ring_clk" }
     }
 }
-puts "stitch: [llength $core_flops] clk flops, [llength $ring_flops] ring_clk flops"
+set core_count [tcl::mathop::+ 0 {*}[lmap {gate flops} $core_groups {llength $flops}]]
+set ring_count [tcl::mathop::+ 0 {*}[lmap {gate flops} $ring_groups {llength $flops}]]
+puts "stitch: $core_count clk flops under [dict size $core_groups] clock drivers,\
+    $ring_count ring_clk flops under [dict size $ring_groups]"
 
 # CHAIN ORDER
-# A region's flops are split at their median x. The west half is taken
-# northward and the east half southward, each in bands of four rows with the
-# direction alternating, so both ends of a chain lie at the south edge where
-# the scan pins are.
+# A chain is ordered by clock gate. Hops between two gates' branches of the
+# tree needed a hold buffer each in run r06 (6,473 on 6,712 hops), and hops
+# under one gate almost none (189 on 6,572). Each group is walked in bands
+# of four rows, from the end nearest the previous flop, and the next group
+# is the one whose centre lies nearest that group's last flop.
 set band [expr {round(4 * 0.27 * $dbu)}]
 proc snake {flops north} {
     global band
@@ -63,7 +75,7 @@ proc snake {flops north} {
         lassign $entry inst x y
         set row [expr {$y / $band}]
         set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list [expr {$north ? $row : -$row}] $along $inst]
+        lappend keyed [list [expr {$north ? $row : -$row}] $along $entry]
     }
     set order {}
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
@@ -71,10 +83,29 @@ proc snake {flops north} {
     }
     return $order
 }
-proc region_order {flops} {
-    set flops [lsort -integer -index 1 $flops]
-    set half [expr {[llength $flops] / 2}]
-    return [concat [snake [lrange $flops 0 [expr {$half - 1}]] 1] [snake [lrange $flops $half end] 0]]
+proc group_order {groups x y} {
+    set order {}
+    while {[dict size $groups]} {
+        set best ""
+        dict for {gate flops} $groups {
+            set count [llength $flops]
+            set centre_x [expr {[tcl::mathop::+ 0 {*}[lmap entry $flops {lindex $entry 1}]] / $count}]
+            set centre_y [expr {[tcl::mathop::+ 0 {*}[lmap entry $flops {lindex $entry 2}]] / $count}]
+            set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $gate
+                set best_distance $distance
+            }
+        }
+        set flops [dict get $groups $best]
+        dict unset groups $best
+        set ys [lmap entry $flops {lindex $entry 2}]
+        set north [expr {abs($y - [tcl::mathfunc::min {*}$ys]) <= abs($y - [tcl::mathfunc::max {*}$ys])}]
+        set walk [snake $flops $north]
+        lassign [lindex $walk end] inst x y
+        lappend order {*}[lmap entry $walk {lindex $entry 0}]
+    }
+    return $order
 }
 
 # A chain never ends on a synchronizer's first stage, because scan_out
@@ -92,17 +123,19 @@ proc safe_end {order} {
     return $order
 }
 
-# Core flops go to 15 regions of equal count, from west to east.
+# The core's order from the southwest corner is cut into 15 chains of equal
+# length, and the ring's flops form the last chain.
+set core_box [$block getCoreArea]
+set core_order [group_order $core_groups [$core_box xMin] [$core_box yMin]]
 set core_chains 15
-set core_flops [lsort -integer -index 1 $core_flops]
-set count [llength $core_flops]
+set count [llength $core_order]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $count / $core_chains}]
     set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains [safe_end [region_order [lrange $core_flops $first $last]]]
+    lappend chains [safe_end [lrange $core_order $first $last]]
 }
-lappend chains [safe_end [region_order $ring_flops]]
+lappend chains [safe_end [group_order $ring_groups [$core_box xMin] [$core_box yMin]]]
 
 # STITCHING
 # SI leaves scan_en and joins the QN net of the flop before it. The scan
@@ -228,7 +261,17 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     if {$names ne [lmap inst [lindex $chains $chain] {$inst getName}]} {
         fail "chain $chain does not walk in its stitched order"
     }
+    set changes 0
+    set wire 0
+    foreach before [lrange $names 0 end-1] after [lrange $names 1 end] {
+        if {[dict get $flop_gate $before] ne [dict get $flop_gate $after]} { incr changes }
+        set box_before [[$block findInst $before] getBBox]
+        set box_after [[$block findInst $after] getBBox]
+        incr wire [expr {abs([$box_before xMin] - [$box_after xMin]) + abs([$box_before yMin] - [$box_after yMin])}]
+    }
     puts $report "chain $chain length $length inverting $inverting first [lindex $names 0] last [lindex $names end]"
+    puts [format "stitch: chain %d crosses %d clock drivers on %.0f um between flops" \
+        $chain $changes [expr {double($wire) / $dbu}]]
 }
 close $report
 puts [exec cat $out/3_scan_chains.txt]
