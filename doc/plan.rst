@@ -327,10 +327,20 @@ Test
 Full scan: every flop but the two flops of each reset synchronizer becomes a
 scan flop (SDFH, swapped in after synthesis, because ``scan_replace`` fails on
 this kit). Chains 0 to 14 hold core flops and chain 15 the ring flops, so no
-chain crosses a domain and no lockup latch is needed. The chains are stitched by
-location after global placement, and none ends on a synchronizer's first stage.
-In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns;
+chain crosses a domain and no lockup latch is needed. The chains are stitched
+after global placement, and none ends on a synchronizer's first stage. A chain
+is ordered by the clock gate that drives its flops, and by placement within
+each gate's group, so that almost every hop from one flop's output to the next
+one's scan input stays under one branch of the clock tree. A hop between two
+branches needs a hold buffer (run r07).
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
 ``test_mode`` lets the reset pins reach the logic directly. In ``func`` both are 0.
+The shift constraints hold ``test_mode`` by case analysis but time ``scan_en`` as
+an input that moves half a shift period after the rising edge of ``clk``. The
+timer passes no rising edge through the kit's ICG while its test enable is a
+constant, so a case analysis on ``scan_en`` would leave every register behind a
+clock gate untimed in shift.
 
 Clock gating is coarse and explicit: every gate is a ``dql_clock_gate`` around the
 kit's ICG, with its test enable on ``scan_en``. A gate serves a lane-stage group
@@ -406,9 +416,13 @@ access point (runs r05 and r06).
 Note that the global router keeps only the tree's upper nets on M5 and M6. Leaf
 nets are routed as signals, mostly on M2 and M3.
 
-Signals use M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps at
-10.8 um, M7 straps at 21.6 um, and an M8 and M9 mesh at 21.6 um whose M9 straps
-are the block's supply pins. M5 reaches M8 through the M6 and M7 straps. A
+Signals use M2 to M7. The grid has M1 and M2 rails, M5, M6, M7 and M8 straps
+at 10.8 um, and M9 straps at 21.6 um, which are the block's supply pins. With
+M7 and M8 at 21.6 um (run r06) the rails' current ran up to 10.8 um along the
+thin M6 straps to the nearest M7 strap, and the static drop reached 1.96% of
+VDD in the band east of the code banks. At 10.8 um our own estimate on the
+r06 placement fell from 2.28% to 1.56%, and M7 carries 2.4% of the signal
+demand at global route (run r07). M5 reaches M8 through the M6 and M7 straps. A
 stacked via from M5 to M8 leaves an M6 pad as tall as the M8 strap (1.6 um),
 over the M6 width limit of 640 nm (run r04).
 

@@ -8,10 +8,14 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# M1 and M2 rails on every row, M5 and M6 straps at 10.8 um, M7 straps at
-# 21.6 um, and an M8/M9 mesh at 21.6 um whose M9 straps are the block's supply
-# pins. The rails' current gathers on M5, whose straps are 0.312 um wide: at
-# 0.12 um the placed design's estimated static drop was 2.0%, at 0.312 1.2%.
+# M1 and M2 rails on every row, M5, M6, M7 and M8 straps at 10.8 um, and M9
+# straps at 21.6 um, which are the block's supply pins. The rails' current
+# gathers on M5, whose straps are 0.312 um wide: at 0.12 um the placed
+# design's estimated static drop was 2.0%, at 0.312 1.2%. M7 and M8 follow
+# the M5 and M6 pitch because with M7 at 21.6 um the current ran 10.8 um
+# along the thin M6 straps to reach it, and the east-centre band dropped
+# 1.96% (run r06). At 10.8 um our own estimate on the r06 placement fell
+# from 2.28% to 1.56%.
 # M5 joins M8 through M6 and M7 straps, not through stacked vias. A stack
 # leaves an M6 pad as tall as the M8 strap (1.6 um), over the M6 width limit.
 define_pdn_grid -name core -pins M9
@@ -19,8 +23,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.6 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 
 # Every via array gets a cut pitch: pdngen's own spacing breaks the DRC deck
