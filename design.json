@@ -67,6 +67,7 @@
       "+test=reset_core +seed=3",
       "+test=reset_ring +seed=4",
       "+test=reset_both +seed=5",
+      "+test=snapshot_reset +seed=6",
       "+test=review"
     ]
   },

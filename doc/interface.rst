@@ -222,9 +222,16 @@ yet written leaves its line (or scale pair) either old or new. The rest of the
 weight buffer and scale table is kept. ``fill_ready`` and ``desc_ready`` stay low
 after the reset until the ring has sent its registers again and the copy has
 landed, within 8 ``ring_clk`` cycles and 6 ``clk`` cycles after the core leaves
-reset. A snapshot in flight
-completes with the counters' value after the reset. The ring keeps its
-registers.
+reset. The ring keeps its registers.
+
+A snapshot in flight when the core reset starts completes with the counters'
+value after the reset (zero). The ring waits 3 ``ring_clk`` cycles after the
+core's acknowledge arrives before it copies the held counts, and takes zero
+if the core was seen in reset during the snapshot. The outcome is therefore
+fixed for a reset whose ``rst_n`` is first sampled low within 2 ``ring_clk``
+cycles of the edge that takes the ``SNAP`` write's data byte: ``ROWS`` and
+``STALLS`` read zero. A reset that starts later, while ``SNAP`` still reads 1,
+gives either zero or the counts from before the reset.
 
 A ring reset alone (``ring_rst_n``) returns the ring registers to their reset
 values, drops a packet in progress and holds ``ring_out_valid`` low. The core

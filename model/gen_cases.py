@@ -1,4 +1,6 @@
 import argparse
+import copy
+import dataclasses
 import random
 import sys
 from pathlib import Path
@@ -12,8 +14,10 @@ import dql_model as m  # noqa: E402
 # race [139], operation [143:140], argument [159:144].
 # Descriptor stream word, 128 bits: tile [0], base [11:1], format [13:12],
 # width [22:14], groups [31:23], transpose [32], scale base [41:33], tag [49:42],
-# first row [79:64], row count [95:80], argument [111:96], flags [119:112],
-# operation [127:124]. Rows are 512-bit operand rows, row 0 is a marker.
+# old or new [50], first row [79:64], row count [95:80], argument [111:96],
+# flags [119:112], operation [127:124]. Rows are 512-bit operand rows, row 0 is
+# a marker. An old-or-new descriptor has four sets of rows, one after another:
+# old lines and scales, new lines, new scales, then both new.
 
 OP_END = 0x0
 OP_BEAT = 0x1
@@ -33,6 +37,8 @@ FLAG_GAP_BEFORE = 0x10
 FLAG_GAP_INSIDE = 0x20
 FLAG_NEXT_CYCLE = 0x40
 FLAG_FOCUS = 0x80
+
+OLD_OR_NEW = 1 << 50
 
 FILL_MAGIC = 0xD0F1
 DESC_MAGIC = 0xD0D5
@@ -131,6 +137,19 @@ class Program:
     def wait_done(self, index):
         self.fill.append(self.fill_word(OP_WAIT_DONE, index))
 
+    def beat_in_flight(self, address, scale, data):
+        tile = (address >> 9) & 1
+        self.fill.append(self.fill_word(OP_BEAT, 0, address, scale, 0, data))
+        self.buffer.fill(address, scale, data)
+        if scale:
+            keys = {(tile, "scale", 8 * (address & 0x3F) + j) for j in range(8)}
+        else:
+            keys = {(tile, "line", address & 0x1FF)}
+        self.written |= keys
+        self.ever_written |= keys
+        self.segment_beats += 1
+        self.last_beat_of_tile[tile] = self.segment_beats
+
     # DESCRIPTOR STREAM
 
     def descriptor(self, d, flags=0, mark=None):
@@ -155,6 +174,33 @@ class Program:
         index = len(self.desc)
         self.desc.append(self.desc_word(OP_DESC, mark, d, first, len(rows), flags))
         self.open_descriptor[d.tile] = index
+        return index
+
+    # A fill of every line and scale block that the descriptor reads, offered
+    # once the descriptor is accepted. Each line and scale pair may be read
+    # old or new, so the rows of all four mixes follow the descriptor's own.
+    def old_or_new(self, d, lines, blocks, rng):
+        old = copy.deepcopy(self.buffer)
+        index = self.descriptor(d)
+        self.desc[index] |= OLD_OR_NEW
+        self.wait_accepted(index)
+        beats = [(m.fill_line_address(d.tile, line), 0, data) for line, data in lines]
+        beats += [(m.fill_scale_address(d.tile, block), 1, m.pack_lanes(values)) for block, values in blocks]
+        rng.shuffle(beats)
+        for address, scale, data in beats:
+            self.beat_in_flight(address, scale, data)
+        rows = [[data for data, _, _ in m.operand_rows(old, d)]]
+        for new_lines, new_scales in ((1, 0), (0, 1), (1, 1)):
+            mix = m.WeightBuffer()
+            mix.lines = copy.deepcopy((self.buffer if new_lines else old).lines)
+            mix.scales = copy.deepcopy((self.buffer if new_scales else old).scales)
+            rows.append([data for data, _, _ in m.operand_rows(mix, d)])
+        for row in range(len(rows[0])):
+            for lane in range(m.LANES):
+                values = {(rows[c][row] >> (16 * lane)) & 0xFFFF for c in range(4)}
+                assert len(values) in (1, 4), f"{self.name}: row {row} lane {lane} does not tell old from new"
+        for mix in rows[1:]:
+            self.rows.extend(mix)
         return index
 
     def add_flags(self, index, flags):
@@ -188,6 +234,28 @@ def descriptor(tile, base, fmt, n, g, transpose, scale_base):
 
 def random_scale(rng):
     return (rng.getrandbits(1) << 15) | (rng.randint(112, 140) << 7) | rng.getrandbits(7)
+
+
+# Codes of old-or-new lines are never zero in either format, and a new line
+# changes every nibble. Old and new scales are exact powers of two far apart,
+# so each of the four mixes gives a different value in every lane.
+CODES = [code for code in range(16) if code not in (0, 8)]
+
+
+def nonzero_line(rng, old=None):
+    data = 0
+    for nibble in range(32):
+        choices = CODES
+        if old is not None:
+            choices = [code for code in CODES if code != (old >> (4 * nibble)) & 0xF]
+        data |= rng.choice(choices) << (4 * nibble)
+    return data
+
+
+def power_scale(rng, old=None):
+    low = old is not None and (old >> 7) & 0xFF > 115
+    exponent = rng.randint(96, 102) if low else rng.randint(124, 130)
+    return (rng.getrandbits(1) << 15) | (exponent << 7)
 
 
 def fill_region(program, rng, tile, lines, blocks, idle=0.0):
@@ -380,6 +448,33 @@ def build_race():
             program.scales(tile, block, [random_scale(rng) for _ in range(8)])
         program.descriptor(descriptor(tile, 4 * line, m.INT4, 1, 1, 0, 8 * block))
         program.descriptor(descriptor(tile, 4 * line, m.FP4, 1, 1, 0, 8 * block + 7))
+    program.end_segment()
+
+    # FILLS OF THE TILE THAT A DESCRIPTOR IN FLIGHT READS
+    # Lines 256 to 511 and scale blocks 32 to 63 of both tiles, which the
+    # earlier segments leave alone.
+    cases = [
+        descriptor(0, 4 * 256, m.INT4, 64, 1, 0, 256),
+        descriptor(1, 4 * 260 + 2, m.FP4, 24, 2, 0, 300),
+        descriptor(0, 4 * 330 + 1, m.INT8, 20, 2, 0, 352),
+        descriptor(1, 4 * 400, m.INT4, 32, 2, 1, 384),
+        descriptor(0, 4 * 420 + 3, m.INT8, 32, 1, 1, 448),
+        descriptor(1, 4 * 470, m.FP4, 40, 1, 1, 460),
+    ]
+    for d in cases:
+        for line in sorted(d.lines_read()):
+            program.line(d.tile, line, nonzero_line(rng))
+        for block in sorted({index // 8 for index in d.scales_read()}):
+            program.scales(d.tile, block, [power_scale(rng) for _ in range(8)])
+    for d in cases:
+        program.wait_rows()
+        lines = [(line, nonzero_line(rng, program.buffer.lines[d.tile][line])) for line in sorted(d.lines_read())]
+        blocks = []
+        for block in sorted({index // 8 for index in d.scales_read()}):
+            blocks.append((block, [power_scale(rng, program.buffer.scale(d.tile, 8 * block + j)) for j in range(8)]))
+        program.old_or_new(d, lines, blocks, rng)
+    for d in cases[:2]:
+        program.descriptor(dataclasses.replace(d, tag=None))
     program.end_segment()
     return program
 
@@ -660,7 +755,7 @@ segments, which the bench runs in the order its test procedure gives.
 | partial | `+test=partial` |
 | numeric | `+test=numeric` |
 | ring | `+test=ring` |
-| reset | `+test=reset_core`, `+test=reset_ring`, `+test=reset_both` |
+| reset | `+test=reset_core`, `+test=reset_ring`, `+test=reset_both`, `+test=snapshot_reset` |
 | review | `+test=review` |
 """
 

@@ -185,24 +185,46 @@ module dql_ring (
     end
 
     // SNAPSHOT, RING SIDE
-    reg  snap_request;
-    reg  snap_ack_seen;
-    wire snap_ack_sync;
-    wire snap_copy;
-    wire snap_copy_clk;
+    // A core reset that starts while a snapshot is in flight must give the counters' value after the reset,
+    // yet the core's held copy may already hold the counts from before it. The ring therefore waits
+    // SNAP_WAIT cycles after the acknowledge arrives, long enough for a reset that started before the
+    // acknowledge to pass the core-alive synchronizer, and then takes zero if the core was seen in reset.
+    localparam [1:0] SNAP_WAIT = 2'd3;
+
+    reg       snap_request;
+    reg       snap_ack_seen;
+    reg [1:0] snap_wait;        // ring cycles since the acknowledge arrived
+    reg       snap_core_reset;  // the core was seen in reset during this snapshot
+    wire      snap_ack_sync;
+    wire      snap_arrived;
+    wire      snap_copy;
+    wire      snap_zero;
+    wire      snap_copy_clk;
 
     assign snap_in_flight = snap_request ^ snap_ack_seen;
-    assign snap_copy      = snap_ack_sync ^ snap_ack_seen;
+    assign snap_arrived   = snap_ack_sync ^ snap_ack_seen;
+    assign snap_copy      = snap_arrived && (snap_wait == SNAP_WAIT);
+    assign snap_zero      = snap_core_reset || !core_alive_sync;
 
     always @(posedge ring_clk) begin
         if (ring_reset) begin
-            snap_request  <= 1'b0;
-            snap_ack_seen <= 1'b0;
+            snap_request    <= 1'b0;
+            snap_ack_seen   <= 1'b0;
+            snap_wait       <= 2'd0;
+            snap_core_reset <= 1'b0;
         end else begin
             if (write_snap && !snap_in_flight) begin
-                snap_request <= !snap_request;
+                snap_request    <= !snap_request;
+                snap_core_reset <= !core_alive_sync;
+            end else if (snap_in_flight && !core_alive_sync) begin
+                snap_core_reset <= 1'b1;
             end
-            snap_ack_seen <= snap_ack_sync;
+            if (snap_copy) begin
+                snap_ack_seen <= snap_ack_sync;
+                snap_wait     <= 2'd0;
+            end else if (snap_arrived) begin
+                snap_wait <= snap_wait + 2'd1;
+            end
         end
     end
 
@@ -219,7 +241,7 @@ module dql_ring (
     reg [31:0] snap_hold_stalls;
 
     always @(posedge snap_copy_clk) begin
-        if (ring_reset) begin
+        if (ring_reset || snap_zero) begin
             ring_rows   <= 32'd0;
             ring_stalls <= 32'd0;
         end else begin

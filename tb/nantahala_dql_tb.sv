@@ -27,6 +27,7 @@ module nantahala_dql_tb;
   localparam integer FLAG_GAP_INSIDE = 5;
   localparam integer FLAG_NEXT_CYCLE = 6;
   localparam integer FLAG_FOCUS = 7;
+  localparam integer OLD_OR_NEW = 50;
 
   localparam integer DESC_IDLE = 0;
   localparam integer DESC_QUEUED = 1;
@@ -193,6 +194,7 @@ module nantahala_dql_tb;
   int  desc_accept_cycle [0:DESC_DEPTH-1];
   int  desc_first_cycle [0:DESC_DEPTH-1];
   int  desc_last_cycle [0:DESC_DEPTH-1];
+  int  desc_max_gap [0:DESC_DEPTH-1];   // empty cycles before and within its rows
   int  last_row_cycle;
   bit  held_row;
   reg [511:0] held_data;
@@ -217,6 +219,15 @@ module nantahala_dql_tb;
   int  focus_gap;
 
   int  credit_extra;            // descriptors taken beyond the credit
+
+  // OLD OR NEW READS
+  int  line_version [0:511];    // -1 unseen, 0 old, 1 new
+  int  pair_version [0:255];
+  int  old_or_new_count;
+  int  lines_new_total;
+  int  lines_seen_total;
+  int  pairs_new_total;
+  int  pairs_seen_total;
 
   // FILL CREDIT WITH THE BANKS IDLE
   int  fill_credit_watch = 0;   // credit that fill_ready must follow exactly, 0 when off
@@ -309,6 +320,30 @@ module nantahala_dql_tb;
     else
       rows_of_fields = columns * groups;
   endfunction
+
+  // line and scale that lane of an operand row is computed from
+  task automatic lane_source(input [127:0] word, input int row, input int lane, output int line, output int scale);
+    int columns;
+    int blocks;
+    int stored;
+    int code;
+    int first;
+    int bits;
+    bits = word[13] ? 8 : 4;
+    columns = word[22:14] + 1;
+    if (word[32]) begin
+      blocks = (columns + 31) / 32;
+      stored = (row / (32 * blocks)) * columns + 32 * ((row / 32) % blocks) + lane;
+      code = row % 32;
+      first = {word[11:3], 2'b00};
+    end else begin
+      stored = row;
+      code = lane;
+      first = word[11:1];
+    end
+    line = ((first + stored * bits + code * bits / 32) % 2048) / 4;
+    scale = (word[41:33] + stored) % 512;
+  endtask
 
   // CLOCKS
 
@@ -587,6 +622,88 @@ module nantahala_dql_tb;
     fill_entry = fill_entry + 1;
   endtask
 
+  // OLD-OR-NEW ROWS
+  // Lanes whose four mixes agree are compared directly. Every other lane must
+  // match exactly one mix, and every line and scale pair must keep the version
+  // it was first read with for the whole descriptor.
+
+  task automatic check_old_or_new(input int index, input [127:0] word, input int count);
+    reg [511:0] mix [0:3];
+    reg [15:0] value;
+    int found;
+    int hits;
+    int line;
+    int scale;
+    for (int c = 0; c < 4; c++)
+      mix[c] = row_mem[desc_first_row(word) + c * count + row_offset];
+    if (row_offset == 0) begin
+      for (int i = 0; i < 512; i++)
+        line_version[i] = -1;
+      for (int i = 0; i < 256; i++)
+        pair_version[i] = -1;
+    end
+
+    for (int lane = 0; lane < 32; lane++) begin
+      value = op_data[16*lane +: 16];
+      if (mix[0][16*lane +: 16] == mix[1][16*lane +: 16] && mix[0][16*lane +: 16] == mix[2][16*lane +: 16] &&
+          mix[0][16*lane +: 16] == mix[3][16*lane +: 16]) begin
+        if (value !== mix[0][16*lane +: 16])
+          fail($sformatf("descriptor %0d row %0d lane %0d: expected %h actual %h", index, row_offset, lane, mix[0][16*lane +: 16], value));
+        continue;
+      end
+      hits = 0;
+      found = 0;
+      for (int c = 0; c < 4; c++)
+        if (value === mix[c][16*lane +: 16]) begin
+          hits = hits + 1;
+          found = c;
+        end
+      if (hits != 1) begin
+        fail($sformatf("descriptor %0d row %0d lane %0d: expected old or new data (%h %h %h %h); actual %h", index, row_offset, lane,
+                       mix[0][16*lane +: 16], mix[1][16*lane +: 16], mix[2][16*lane +: 16], mix[3][16*lane +: 16], value));
+        continue;
+      end
+      lane_source(word, row_offset, lane, line, scale);
+      if (line_version[line] < 0)
+        line_version[line] = found % 2;
+      else if (line_version[line] != found % 2)
+        fail($sformatf("descriptor %0d row %0d lane %0d: line %0d read %s here and %s before", index, row_offset, lane, line,
+                       found % 2 ? "new" : "old", found % 2 ? "old" : "new"));
+      if (pair_version[scale / 2] < 0)
+        pair_version[scale / 2] = found / 2;
+      else if (pair_version[scale / 2] != found / 2)
+        fail($sformatf("descriptor %0d row %0d lane %0d: scale %0d read %s, its pair %s before", index, row_offset, lane, scale,
+                       found / 2 ? "new" : "old", found / 2 ? "old" : "new"));
+    end
+  endtask
+
+  task automatic old_or_new_summary(input int index);
+    int lines_new;
+    int lines_seen;
+    int pairs_new;
+    int pairs_seen;
+    lines_new = 0;
+    lines_seen = 0;
+    pairs_new = 0;
+    pairs_seen = 0;
+    for (int i = 0; i < 512; i++)
+      if (line_version[i] >= 0) begin
+        lines_seen = lines_seen + 1;
+        lines_new = lines_new + line_version[i];
+      end
+    for (int i = 0; i < 256; i++)
+      if (pair_version[i] >= 0) begin
+        pairs_seen = pairs_seen + 1;
+        pairs_new = pairs_new + pair_version[i];
+      end
+    $display("OLD OR NEW descriptor %0d: %0d of %0d lines new, %0d of %0d scale pairs new", index, lines_new, lines_seen, pairs_new, pairs_seen);
+    old_or_new_count = old_or_new_count + 1;
+    lines_new_total = lines_new_total + lines_new;
+    lines_seen_total = lines_seen_total + lines_seen;
+    pairs_new_total = pairs_new_total + pairs_new;
+    pairs_seen_total = pairs_seen_total + pairs_seen;
+  endtask
+
   task automatic check_row();
     int index;
     reg [127:0] word;
@@ -599,7 +716,9 @@ module nantahala_dql_tb;
     count = desc_row_count(word);
     expected = row_mem[desc_first_row(word) + row_offset];
 
-    if (op_data !== expected) begin
+    if (word[OLD_OR_NEW]) begin
+      check_old_or_new(index, word, count);
+    end else if (op_data !== expected) begin
       lane = 0;
       for (int i = 31; i >= 0; i--)
         if (op_data[16*i +: 16] !== expected[16*i +: 16])
@@ -615,6 +734,7 @@ module nantahala_dql_tb;
     if (row_offset == 0) begin
       desc_first_cycle[index] = cycle;
       gap = last_row_cycle < 0 ? 0 : cycle - last_row_cycle - 1;
+      desc_max_gap[index] = desc_flag(word, FLAG_MEASURE_BEGIN) ? 0 : gap;
       if (desc_flag(word, FLAG_GAP_BEFORE) && gap != 0)
         fail($sformatf("descriptor %0d: expected its first row right after the previous row; actual %0d empty cycles", index, gap));
       if (desc_flag(word, FLAG_FOCUS)) begin
@@ -639,6 +759,8 @@ module nantahala_dql_tb;
         measure_max_gap = gap;
       end
     end else begin
+      if (cycle - last_row_cycle - 1 > desc_max_gap[index])
+        desc_max_gap[index] = cycle - last_row_cycle - 1;
       if (desc_flag(word, FLAG_GAP_INSIDE) && cycle != last_row_cycle + 1)
         fail($sformatf("descriptor %0d row %0d: expected rows in consecutive cycles; actual %0d empty cycles", index, row_offset, cycle - last_row_cycle - 1));
       if (measuring && cycle - last_row_cycle - 1 > measure_max_gap)
@@ -658,6 +780,8 @@ module nantahala_dql_tb;
       row_offset = 0;
       if (desc_flag(word, FLAG_FOCUS))
         focus_active = 0;
+      if (word[OLD_OR_NEW])
+        old_or_new_summary(index);
       if (desc_flag(word, FLAG_MEASURE_END) && measuring) begin
         measuring = 0;
         measure_last = cycle;
@@ -1147,6 +1271,12 @@ module nantahala_dql_tb;
       fail($sformatf("sustained section: expected at least 2000 rows, actual %0d", measure_rows));
     if (latency_count < 32)
       fail($sformatf("expected at least 32 idle-start probes, actual %0d", latency_count));
+    // one line for each fragment of the sustained section
+    for (int i = desc_segment[2]; i < desc_segment[3]; i++)
+      if (desc_op(desc_mem[i]) == OP_DESC)
+        $display("FRAGMENT %0d tile %0d format %0d %s align %0d rows %0d cycles %0d gap %0d", i, desc_mem[i][0], desc_mem[i][13:12],
+                 desc_mem[i][32] ? "transposed" : "untransposed", desc_mem[i][32] ? 0 : desc_mem[i][2:1], desc_row_count(desc_mem[i]),
+                 desc_last_cycle[i] - desc_first_cycle[i] + 1, desc_max_gap[i]);
     $display("FIGURE sustained_interval_pct %s", format_percent(measure_last - measure_first + 1, measure_rows));
     $display("FIGURE sustained_rows %0d", measure_rows);
     $display("FIGURE sustained_max_gap_cycles %0d", measure_max_gap);
@@ -1180,6 +1310,18 @@ module nantahala_dql_tb;
     run_segment(0, 20000);
     set_ready(READY_ALWAYS, 100);
     run_segment(1, 40000);
+
+    // FILLS DURING READS OF THE SAME TILE
+    // op_ready at 40% keeps each descriptor in flight for most of its fill.
+    set_ready(READY_RANDOM, 40);
+    run_segment(2, 40000);
+    set_ready(READY_ALWAYS, 100);
+    if (old_or_new_count != 6)
+      fail($sformatf("expected 6 old-or-new descriptors checked, actual %0d", old_or_new_count));
+    $display("FIGURE old_or_new_lines_new %0d", lines_new_total);
+    $display("FIGURE old_or_new_lines_old %0d", lines_seen_total - lines_new_total);
+    $display("FIGURE old_or_new_pairs_new %0d", pairs_new_total);
+    $display("FIGURE old_or_new_pairs_old %0d", pairs_seen_total - pairs_new_total);
   endtask
 
   task automatic test_partial();
@@ -1465,6 +1607,57 @@ module nantahala_dql_tb;
     descriptor_credit_probe(2, 4, 60, "descriptor credit after a long ring reset");
   endtask
 
+  // Three transfers since the last ring reset (the one it forced, a CREDIT
+  // write and a MODE write) leave the request toggle raised. The reset values
+  // may then reach the core at the start of the next ring reset or through the
+  // transfer forced at its end. The core's copies are probed in whichever
+  // window applies, and again after the reset.
+  task automatic ring_reset_raised_phase();
+    bit landed;
+    bit fell;
+    hold_pins(0, 1, RESET_MIN_NS);
+    ring_expect(REG_CREDIT, 8'h0F, "CREDIT after a ring reset");
+    config_settle();
+    write_credit(8'h00);
+    write_mode(8'h06);
+    fill_credit_probe(4, 1);
+    wait_cycles(4);
+    if (desc_ready)
+      fail("before a ring reset in the raised phase: expected desc_ready low with DESC_EN 0; actual high");
+
+    assert_pins(0, 1);
+    landed = 0;
+    fell = 0;
+    for (int waited = 0; waited < 160; waited++) begin
+      @(negedge clk);
+      #0.1;
+      if (desc_ready)
+        landed = 1;
+      else if (landed)
+        fell = 1;
+    end
+    if (fell)
+      fail("ring reset in the raised phase: desc_ready rose during the reset and fell again");
+    $display("RING reset in the raised phase: the reset values landed %s", landed ? "at the start of the reset" : "after the reset");
+    if (landed) begin
+      fill_credit_probe(4, 4);
+      descriptor_credit_probe(2, 4, 60, "reset values landed at the start of a ring reset");
+    end else begin
+      fill_credit_probe(4, 1);
+      if (desc_ready)
+        fail("ring reset in the raised phase: expected the core to keep DESC_EN 0 until the reset values land; actual desc_ready high");
+    end
+    release_pins(0, 1);
+
+    ring_expect(REG_MODE, 8'h07, "MODE after a ring reset in the raised phase");
+    ring_expect(REG_CREDIT, 8'h0F, "CREDIT after a ring reset in the raised phase");
+    config_settle();
+    if (!desc_ready)
+      fail("after a ring reset in the raised phase: expected desc_ready high with the reset MODE; actual low");
+    fill_credit_probe(4, 4);
+    descriptor_credit_probe(2, 4, 60, "descriptor credit after a ring reset in the raised phase");
+  endtask
+
   task automatic test_reset(input int kind);
     bit [31:0] noise;
     real phases [0:3] = '{0.1, 0.3, 0.7, 0.9};
@@ -1483,8 +1676,10 @@ module nantahala_dql_tb;
     for (int offset = 0; offset < 14; offset++)
       reset_in_transfer(kind, offset);
 
-    if (kind == KIND_RING)
+    if (kind == KIND_RING) begin
       credits_through_ring_reset();
+      ring_reset_raised_phase();
+    end
 
     // A RING PACKET CUT BY A RING RESET
     if (kind != KIND_CORE) begin
@@ -1506,6 +1701,212 @@ module nantahala_dql_tb;
       wait_ready_after_reset();
     end
     snapshot_check("after the reset sweeps");
+  endtask
+
+  // SNAPSHOT ACROSS A CORE RESET
+  // A reset position is the clk edge that first samples rst_n low, chosen
+  // next to ring edge n after the edge that takes the SNAP write's DATA byte
+  // (the first clk edge after it, or the last one at or before it). The SNAP
+  // read that follows the write is timed to the first ring edge at or after
+  // that clk edge (ring edge 3 at the earliest), so past the window its bit 0
+  // tells whether the snapshot was still in flight when the reset started.
+
+  localparam integer SNAP_HELD = 0;       // reset acting across the whole snapshot
+  localparam integer SNAP_TIMED = 1;      // reset next to a ring edge after the DATA byte
+  localparam integer SNAP_DONE = 2;       // reset after a SNAP read of 0
+
+  localparam integer SNAP_ZERO = 0;       // ROWS and STALLS must read 0
+  localparam integer SNAP_EITHER = 1;     // 0 or the counts from before the reset
+  localparam integer SNAP_KEPT = 2;       // the counts from before the reset
+
+  event snap_data_driven;
+  real  snap_data_ns;                     // ring edge that takes the SNAP write's DATA byte
+  int   snap_class_count [0:2];
+  int   snap_either_zero;
+
+  task automatic snap_write_then_read(input int read_edge, output reg [7:0] busy, output real read_ns);
+    bit [31:0] noise;
+    int reads;
+    noise = next_random();
+    while (!ring_rst_n || ring_high_edges < 3)
+      @(posedge ring_clk);
+    reads = ring_read_count;
+    ring_byte(1, 8'h00);
+    ring_byte(1, 8'h80 | REG_SNAP);
+    ring_byte(1, 8'h01);
+    snap_data_ns = last_ring_rise + RING_PERIOD_NS;
+    -> snap_data_driven;
+
+    // the read's DATA byte goes in at ring edge read_edge
+    repeat (read_edge - 3) ring_byte(0, 8'h00);
+    ring_byte(1, 8'h00);
+    ring_byte(1, {3'b000, REG_SNAP});
+    ring_byte(1, noise[7:0]);
+    @(posedge ring_clk);
+    read_ns = $realtime;
+    ring_byte(0, 8'h00);
+    @(negedge ring_clk);
+    #0.1;
+    if (ring_read_count != reads + 1)
+      fail("SNAP read after a SNAP write: expected a served read");
+    busy = ring_read_value;
+  endtask
+
+  // The clk period is measured rather than taken from period_ns, because
+  // the simulator rounds each half period to a whole picosecond.
+  task automatic reset_near_ring_edge(input int ring_edge, input bit last_before, output real planned_ns, output real sample_ns);
+    real target_ns;
+    real previous_ns;
+    real step_ns;
+    target_ns = snap_data_ns + ring_edge * RING_PERIOD_NS;
+    previous_ns = last_clk_rise;
+    forever begin
+      @(posedge clk);
+      step_ns = $realtime - previous_ns;
+      previous_ns = $realtime;
+      planned_ns = $realtime + step_ns;
+      if (last_before ? planned_ns <= target_ns && planned_ns + step_ns > target_ns : planned_ns > target_ns)
+        break;
+    end
+    #(0.3 * step_ns);
+    assert_pins(1, 0);
+    @(posedge clk);
+    sample_ns = $realtime;
+    #(RESET_MIN_NS);
+    release_pins(1, 0);
+  endtask
+
+  task automatic snapshot_across_reset(input int kind, input int ring_edge, input bit last_before, input int repeats);
+    reg [31:0] rows_before;
+    reg [31:0] stalls_before;
+    reg [31:0] rows;
+    reg [31:0] stalls;
+    reg [7:0] busy;
+    real planned_ns;
+    real sample_ns;
+    real read_ns;
+    real seen_ns;
+    int expect_class;
+    string position;
+    string side;
+    string outcome;
+    string rule;
+
+    set_ready(READY_RANDOM, 50);
+    for (int i = 0; i < repeats; i++)
+      run_segment(3, 4000);
+    set_ready(READY_ALWAYS, 100);
+    wait_quiet();
+    rows_before = expected_rows;
+    stalls_before = expected_stalls;
+
+    // RESET AND SNAPSHOT
+    case (kind)
+      SNAP_HELD: begin
+        assert_pins(1, 0);
+        @(posedge clk);
+        @(posedge clk);
+        snap_write_then_read(3, busy, read_ns);
+        #(RESET_MIN_NS);
+        release_pins(1, 0);
+        position = "held across the whole snapshot";
+        expect_class = SNAP_ZERO;
+      end
+      SNAP_DONE: begin
+        take_snapshot();
+        busy = 8'h00;
+        hold_pins(1, 0, RESET_MIN_NS);
+        position = "after a SNAP read of 0";
+        expect_class = SNAP_KEPT;
+      end
+      default: begin
+        seen_ns = 0.0;
+        fork
+          snap_write_then_read(last_before ? (ring_edge < 3 ? 3 : ring_edge) : (ring_edge < 2 ? 3 : ring_edge + 1), busy, read_ns);
+          begin
+            @(snap_data_driven);
+            reset_near_ring_edge(ring_edge, last_before, planned_ns, sample_ns);
+          end
+          begin
+            @(ring_data_sampled);
+            seen_ns = $realtime;
+          end
+        join
+        if (seen_ns - snap_data_ns > 0.0005 || snap_data_ns - seen_ns > 0.0005)
+          fail($sformatf("snapshot across a core reset: DATA byte expected at %0.3f ns, taken at %0.3f ns", snap_data_ns, seen_ns));
+        if (sample_ns - planned_ns > 0.0005 || planned_ns - sample_ns > 0.0005)
+          fail($sformatf("snapshot across a core reset: rst_n expected first sampled low at %0.3f ns, actual %0.3f ns", planned_ns, sample_ns));
+        side = last_before ? "last clk edge at or before" : "first clk edge after";
+        position = $sformatf("%0.3f ns after the DATA byte (%s ring edge %0d), SNAP read %0d at %0.3f ns", sample_ns - snap_data_ns,
+                             side, ring_edge, busy[0], read_ns - snap_data_ns);
+
+        // classify by the window, then by the SNAP read
+        if (sample_ns <= snap_data_ns + 2.0 * RING_PERIOD_NS)
+          expect_class = SNAP_ZERO;
+        else if (busy[0] && read_ns >= sample_ns)
+          expect_class = SNAP_EITHER;
+        else if (!busy[0] && read_ns - RING_PERIOD_NS < sample_ns)
+          expect_class = SNAP_KEPT;
+        else begin
+          fail($sformatf("snapshot across a core reset %s: SNAP read %0d at %0.3f ns does not place the reset", position, busy[0], read_ns));
+          expect_class = SNAP_EITHER;
+        end
+      end
+    endcase
+    wait_ready_after_reset();
+
+    // COUNTERS AFTER THE RESET
+    for (int poll = 0; poll < 20 && busy[0]; poll++)
+      ring_read(REG_SNAP, busy);
+    if (busy[0])
+      fail($sformatf("snapshot across a core reset %s: SNAP bit 0 stayed high for 20 reads", position));
+    read_counter(REG_ROWS, rows);
+    read_counter(REG_STALLS, stalls);
+
+    outcome = rows === rows_before && stalls === stalls_before ? "counts before the reset" :
+              rows === 32'd0 && stalls === 32'd0 ? "zero" : "neither";
+    rule = expect_class == SNAP_ZERO ? "zero required" : expect_class == SNAP_KEPT ? "counts required" : "either accepted";
+    $display("SNAPSHOT reset %s: ROWS %0d STALLS %0d, %s (%0d %0d before), %s",
+             position, rows, stalls, outcome, rows_before, stalls_before, rule);
+    snap_class_count[expect_class] = snap_class_count[expect_class] + 1;
+
+    case (expect_class)
+      SNAP_ZERO:
+        if (rows !== 32'd0 || stalls !== 32'd0)
+          fail($sformatf("snapshot across a core reset %s: expected ROWS 0 STALLS 0; actual %0d %0d", position, rows, stalls));
+      SNAP_KEPT:
+        if (rows !== rows_before || stalls !== stalls_before)
+          fail($sformatf("snapshot done before a core reset %s: expected ROWS %0d STALLS %0d; actual %0d %0d",
+                         position, rows_before, stalls_before, rows, stalls));
+      default: begin
+        if (outcome == "neither")
+          fail($sformatf("snapshot in flight across a core reset %s: expected ROWS %0d STALLS %0d or both 0; actual %0d %0d",
+                         position, rows_before, stalls_before, rows, stalls));
+        if (outcome == "zero")
+          snap_either_zero = snap_either_zero + 1;
+      end
+    endcase
+  endtask
+
+  task automatic test_snapshot_reset();
+    int  edges [0:13] = '{0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7};
+    bit  last [0:13] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+    for (int i = 0; i < 3; i++)
+      snap_class_count[i] = 0;
+    snap_either_zero = 0;
+    run_segment(0, 20000);
+
+    snapshot_across_reset(SNAP_HELD, 0, 0, 1);
+    for (int i = 0; i < 14; i++)
+      snapshot_across_reset(SNAP_TIMED, edges[i], last[i], 1 + (i + 1) % 3);
+    snapshot_across_reset(SNAP_DONE, 0, 0, 3);
+    $display("SNAPSHOT positions: %0d zero required, %0d either accepted (%0d gave zero), %0d counts required",
+             snap_class_count[SNAP_ZERO], snap_class_count[SNAP_EITHER], snap_either_zero, snap_class_count[SNAP_KEPT]);
+
+    set_ready(READY_RANDOM, 60);
+    run_segment(1, 20000);
+    set_ready(READY_ALWAYS, 100);
+    snapshot_check("counters after the snapshot sweep");
   endtask
 
   task automatic test_review();
@@ -1551,7 +1952,7 @@ module nantahala_dql_tb;
       period_ns = 0.9375;
     half_period_ns = period_ns / 2.0;
     case_name = test_name;
-    if (test_name == "reset_core" || test_name == "reset_ring" || test_name == "reset_both")
+    if (test_name == "reset_core" || test_name == "reset_ring" || test_name == "reset_both" || test_name == "snapshot_reset")
       case_name = "reset";
 
     fail_count = 0;
@@ -1616,6 +2017,11 @@ module nantahala_dql_tb;
     focus_fill_beats = 0;
     focus_gap = 0;
     credit_extra = -1;
+    old_or_new_count = 0;
+    lines_new_total = 0;
+    lines_seen_total = 0;
+    pairs_new_total = 0;
+    pairs_seen_total = 0;
     fill_credit_watch = 0;
     fill_fire_last = 0;
     fill_fire_before = 0;
@@ -1646,6 +2052,7 @@ module nantahala_dql_tb;
       desc_accept_cycle[i] = 0;
       desc_first_cycle[i] = 0;
       desc_last_cycle[i] = 0;
+      desc_max_gap[i] = 0;
     end
     for (int i = 0; i < FILL_DEPTH; i++)
       fill_beat_cycle[i] = 0;
@@ -1684,6 +2091,7 @@ module nantahala_dql_tb;
       "reset_core": test_reset(KIND_CORE);
       "reset_ring": test_reset(KIND_RING);
       "reset_both": test_reset(KIND_BOTH);
+      "snapshot_reset": test_snapshot_reset();
       "review": test_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -19,5 +19,5 @@ segments, which the bench runs in the order its test procedure gives.
 | partial | `+test=partial` |
 | numeric | `+test=numeric` |
 | ring | `+test=ring` |
-| reset | `+test=reset_core`, `+test=reset_ring`, `+test=reset_both` |
+| reset | `+test=reset_core`, `+test=reset_ring`, `+test=reset_both`, `+test=snapshot_reset` |
 | review | `+test=review` |
