@@ -30,10 +30,11 @@ ci:
 	$(MAKE) check-floorplan-bad CHECK_DB=$(FLOW_DIR)/3_stitch.odb
 
 # WINDOW REQUEST LOOP
-# path report of the one-cycle loop on the placed database
-loop-report: $(FLOW_DIR)/3_place.odb
+# The one-cycle loop in func at SS, TT and FF on the final database with the
+# hand-off parasitics. The summary holds the lines that the run record quotes.
+loop-report: $(HANDOFF_SPEF)
 	$(FLOW_ENV) $(OPENROAD) -exit flow/report_loop.tcl > $(FLOW_DIR)/logs/loop_report.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/loop_report.log; exit 1; }
-	@head -60 $(FLOW_DIR)/3_place_loop.txt
+	@cat $(FLOW_DIR)/6_final_loop_summary.txt
 
 # LAYOUT PICTURE
 # doc/layout.png is generated from the database named by PICTURE_DB
@@ -45,13 +46,15 @@ picture: $(PICTURE_DB)
 # SIGN-OFF
 # The flow through GDS, the sign-off command on the final layout, then our
 # own checks. Every part runs even when an earlier one fails, and the target
-# fails if any did.
+# fails if any did. After a change that moves the recorded figures, run it
+# with SIGNOFF_FLAGS=--record and commit runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) gds
 	$(MAKE) $(FLOW_DIR)/layout.png
 	@status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
-	$(MAKE) -k check-scan-shift check-clocks check-utilization check-vt || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
+	$(MAKE) -k check-scan-shift check-clocks check-utilization check-vt check-models loop-report || status=1; \
 	exit $$status
 

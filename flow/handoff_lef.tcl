@@ -1,30 +1,66 @@
 set out $::env(FLOW_OUT)
 set_thread_count $::env(NUM_THREADS)
 read_db $out/6_final.odb
+set lef $out/handoff/nantahala_dql.lef
+set abstract $out/handoff_abstract.lef
 
 # ABSTRACT
-# Every layer that holds a shape is covered whole, so the integrator routes
-# nothing over the block. The supply pins are the M9 straps of the grid.
-write_abstract_lef -bloat_occupied_layers $out/handoff/nantahala_dql.lef
+# The supply pins are the M9 straps of the grid.
+write_abstract_lef -bloat_occupied_layers $abstract
 
-# The abstract's obstructions stop at the highest shape, 1.4 um short of the
-# north edge, which would leave a strip over the block open to the
-# integrator's router. Each one is widened to the die.
+# OBSTRUCTIONS
+# The bloated obstructions stop at the highest shape, 1.4 um short of the
+# north edge, and they also cover M8 and M9 whole, over the supply pins.
+# Every layer up to M7 is widened to the die, so the integrator routes
+# nothing over the block there. M8 keeps only the grid's straps, and M9 holds
+# the pins alone.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_rect [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-set file [open $out/handoff/nantahala_dql.lef]
+proc microns {value} {
+    return [format %g [expr {double($value) / $::dbu}]]
+}
+set die_rect "RECT  [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]] ;"
+
+set straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+            lappend straps "RECT  [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] ;"
+        }
+    }
+}
+if {![llength $straps]} {
+    puts stderr "handoff_lef: no M8 strap in the database"
+    exit 1
+}
+
+set file [open $abstract]
 set lines [split [read $file] "\n"]
 close $file
 set inside 0
+set layer ""
 set widened 0
 set result {}
 foreach line $lines {
-    if {[string trim $line] eq "OBS"} { set inside 1 }
-    if {$inside && [string trim $line] eq "END"} { set inside 0 }
-    if {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+    set word [string trim $line]
+    if {$word eq "OBS"} {
+        set inside 1
+    } elseif {$inside && $word eq "END"} {
+        set inside 0
+    } elseif {$inside && [regexp {^(\s*)LAYER\s+(\S+)} $line -> indent layer]} {
+        if {$layer eq "M9"} continue
+        if {$layer eq "M8"} {
+            lappend result $line
+            foreach rect $straps {
+                lappend result "$indent $rect"
+            }
+            continue
+        }
+    } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+        if {$layer in {M8 M9}} continue
         set line "$indent$die_rect"
         incr widened
     }
@@ -34,7 +70,8 @@ if {$widened == 0} {
     puts stderr "handoff_lef: no obstruction found in the abstract"
     exit 1
 }
-set file [open $out/handoff/nantahala_dql.lef w]
+set file [open $lef w]
 puts -nonewline $file [join $result "\n"]
 close $file
-puts "handoff_lef: $widened obstructions widened to the die"
+file delete $abstract
+puts "handoff_lef: $widened obstructions widened to the die, [llength $straps] M8 straps kept"

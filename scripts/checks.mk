@@ -33,8 +33,8 @@ CLOCK_SESSIONS = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES)
 .PHONY: checks checks-bad check-scan-shift check-clocks check-utilization check-vt \
 	check-scan-shift-bad check-clocks-bad check-utilization-bad check-vt-bad
 
-checks: check-scan-shift check-clocks check-utilization check-vt
-checks-bad: check-scan-shift-bad check-clocks-bad check-utilization-bad check-vt-bad
+checks: check-scan-shift check-clocks check-utilization check-vt check-models
+checks-bad: check-scan-shift-bad check-clocks-bad check-utilization-bad check-vt-bad check-models-bad
 
 # runs a check with a time-out and keeps its log
 define run_check
