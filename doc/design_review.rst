@@ -3,7 +3,9 @@ Nantahala-DQL design review
 
 The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it by hand and in small cycle
-models. A second reading of the plan added cases 12 and 13. Each row gives the
+models. A second reading of the plan added cases 12 and 13. A reading of the
+layout runs r03 to r06 against the requirements added cases 14 to 18, and a
+bench case added case 19. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or run
 that covers it. The runs named here are the testbench runs listed in the plan's
 section Verification and the records in runs/.
@@ -147,3 +149,54 @@ section Verification and the records in runs/.
        the current fragment leaves free.
      - ``review`` (untransposed INT8 followed by transposed INT8 on the other
        tile; empty operand cycles between them, as a figure)
+   * - 14
+     - The shift constraints held ``scan_en`` at 1 by case analysis. The timer
+       then passes no rising edge through the kit's ICG, so on the r06 layout
+       only 720 scan inputs and 993 data inputs of the 13,300 scan flops had a
+       check in shift.
+     - high
+     - ``scan_en`` is timed in shift as an input that moves half a shift period
+       after the clock edge, so every scan flop is timed through SI and D.
+     - r07 (pin counts), r08 (sign-off timing in shift at every corner)
+   * - 15
+     - Chains followed placement only, so a hop from one flop to the next often
+       crossed from one clock gate's branch to another's. Each such hop needed
+       a hold buffer (6,473 of the 9,454 at the clock tree in r06), and hold at
+       FF had 0.3 ps of slack.
+     - medium
+     - Chains are ordered by the clock gate that drives the flops, and by
+       placement within each group.
+     - r07 (hold buffers at the clock tree 9,454 to 4,077), r08
+   * - 16
+     - Static drop reached 1.96% of VDD against the 2% limit in r06, with the
+       bench's activity. The current of the east-centre band ran up to 10.8 um
+       along thin M6 straps to the M7 straps at 21.6 um.
+     - medium
+     - M7 and M8 straps at 10.8 um, the pitch of M5 and M6.
+     - r07 (own estimate 2.28% to 1.56%), r08 (sign-off IR check)
+   * - 17
+     - An ECO detailed route on the routed block stopped twice with DRT-1231 on
+       a register it had not touched. Read back, the clock nets' wires break
+       their double-spacing rule at 352 places, and the router rips up routed
+       nets around them.
+     - medium
+     - The ECO stage drops the double-spacing rule before its route, since it
+       routes no clock net.
+     - r07 (the stop reproduced and its markers read), r08 (ECO route)
+   * - 18
+     - r06's verdict came from a separate recording run on a layout that a
+       restarted ``make signoff`` had made, and the final stage changed after
+       it.
+     - high
+     - One ``make signoff`` from a fresh clone of the head, recording its own
+       figures.
+     - r08
+   * - 19
+     - A core reset a few cycles after a ``SNAP`` write left ``ROWS`` and
+       ``STALLS`` at the counts from before the reset, where the interface note
+       requires zero.
+     - high
+     - The ring waits 3 ``ring_clk`` cycles after the core's acknowledge and
+       takes zero if the core was seen in reset. The note states the window in
+       which the outcome is fixed.
+     - ``snapshot_reset`` (runs/bench_mutants.rst)

@@ -156,11 +156,13 @@ set pins_before [net_pins $block]
 # Nets the repair changes are timed on global route estimates until the
 # route is extracted again. The incremental session must be open before
 # repair_timing, which crashed in the router's pin grid without it. Hold is
-# mended by buffers only. What the threshold swaps leave is repaired without
-# margin, since any change here costs a detailed route of the whole block.
+# mended by buffers only, to the same 5 ps as the swaps, so that the fast
+# corner keeps a margin over the extracted timing. Setup is repaired without
+# margin.
+set hold_margin 5.0
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $hold_margin
 
 # LEGALISATION
 # Every cell the repair left as it was is locked, so that detailed placement
@@ -224,10 +226,25 @@ dict for {name pins} [net_pins $block] {
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, $rerouted nets to route"
 
 # DETAILED ROUTE
-# On a routed block the router can stop with DRT-1231 on a pin of a net the
-# repair did not touch. That net loses its wire as well and the route is run
-# again. The router sweeps the whole block even for a few nets, so it runs
-# only when a net lost its wire.
+# The clock nets carry the tree builder's double-spacing rule. Read back from
+# the routed database, their wires break it at cell pins and rails (352 of
+# the 355 markers that the router found on the untouched r06 route, none
+# under the technology rules), so from its third iteration the router rips
+# up routed nets there, and it stopped twice on a pin left without an access
+# point (DRT-1231, runs r05 and r06). The ECO routes no clock net, so the rule
+# is dropped first.
+set rule_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rule_nets
+    }
+}
+puts "eco: double-spacing rule dropped from $rule_nets routed nets"
+
+# Should the router still stop on a pin without access point, that net loses
+# its wire as well and the route is run again. The router sweeps the whole
+# block even for a few nets, so it runs only when a net lost its wire.
 file delete -force $out/5_eco_drc.rpt
 set attempts 0
 while {$rerouted > 0 && [catch {tee -variable messages [list detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1]} error]} {

@@ -15,11 +15,14 @@ UTIL_DB ?= $(FINAL_DB)
 VT_DB ?= $(FINAL_DB)
 
 # LIMITS
-# The outline is frozen for 54% after routing, and the routed design must
-# stay within two points of it.
+# The outline was frozen for 54% of the first full pass's routed area. The
+# routed design may rise two points over that and stay routable. It may fall
+# to 50%, because the chains ordered by clock gate (run r07) removed about
+# 5,000 hold buffers after the freeze and the frozen die cannot shrink with
+# them. Under 50% the outline would be too large for the design.
 CLOCK_LATENCY_LIMIT ?= 350
 CLOCK_SKEW_LIMIT ?= 80
-UTIL_BAND ?= 52 56
+UTIL_BAND ?= 50 56
 VT_SLVT_LIMIT ?= 25
 
 # CLOCK SESSIONS
