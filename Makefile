@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG ?= signoff/nantahala_dql.toml
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci function loop-report picture signoff
+.PHONY: ci function loop-report loop-report-bad picture signoff
 
 include tb/tb.mk
 include flow/flow.mk
@@ -35,6 +35,18 @@ ci:
 loop-report: $(HANDOFF_SPEF)
 	$(FLOW_ENV) $(OPENROAD) -exit flow/report_loop.tcl > $(FLOW_DIR)/logs/loop_report.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/loop_report.log; exit 1; }
 	@cat $(FLOW_DIR)/6_final_loop_summary.txt
+
+# A multicycle path on the chip enable of bank 2 must fail the report.
+loop-report-bad: $(HANDOFF_SPEF)
+	@mkdir -p $(FLOW_DIR)/bad
+	@if $(FLOW_ENV) LOOP_EXTRA_SDC=tests/cases/loop_multicycle.sdc LOOP_STEM=$(FLOW_DIR)/bad/loop \
+		$(OPENROAD) -exit flow/report_loop.tcl > $(FLOW_DIR)/bad/loop_report.log 2>&1; then \
+		echo "loop-report-bad: the report passed a multicycle path on the loop"; exit 1; \
+	elif grep -q "the loop has an exception" $(FLOW_DIR)/bad/loop_report.log; then \
+		echo "loop-report-bad: the report failed on the multicycle path, as it must"; \
+	else \
+		tail -5 $(FLOW_DIR)/bad/loop_report.log; echo "loop-report-bad: the report failed for another reason"; exit 1; \
+	fi
 
 # LAYOUT PICTURE
 # doc/layout.png is generated from the database named by PICTURE_DB

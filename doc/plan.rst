@@ -408,10 +408,14 @@ took 22 ps of hold slack at FF from the SRAM write-data pins in run r05.
 
 The ECO stage times the routed and extracted database and mends what is left
 by threshold swaps first. The kit's LVT, RVT and SLVT cells share their pin
-and obstruction shapes, so a swap leaves the wires valid. Buffers are added
-only for a violation that the swaps cannot mend, because the detailed route
-that they need sweeps the whole block and stopped twice on a pin without an
-access point (runs r05 and r06).
+and obstruction shapes, so a swap leaves the wires valid. Hold buffers then
+mend whatever is still under 5 ps, and a detailed route connects them. Before
+that route the clock nets lose the tree builder's double-spacing rule. Read
+back from the database, their wires break it at cell pins and rails, and the
+router then ripped up routed nets and stopped on a pin without an access
+point (runs r05 and r06). Without the rule, an ECO of four hold buffers on the
+r06 route started with no marker and finished in one pass of 8 minutes (run
+r07).
 
 Note that the global router keeps only the tree's upper nets on M5 and M6. Leaf
 nets are routed as signals, mostly on M2 and M3.
@@ -513,9 +517,14 @@ Our own short checks, each shown to fail once on a bad input:
 * ``make check-clocks``: clk skew (80 ps) and insertion delay (350 ps) at every
   corner and mode from the routed layout;
 * ``make check-utilization`` and ``make check-vt``: cells, taps and macros over
-  the core, and the SLVT share (at most 25%).
+  the core, and the SLVT share (at most 25%);
+* ``make check-models``: the SS and FF timing models of the hand-off, timed
+  alone with the port budgets, against the flat extracted port slacks;
+* ``make loop-report``: the window request loop at SS, TT and FF on the final
+  database, which fails if any timing exception matches it.
 
-Each of the last four has a ``-bad`` target that shows it failing. The SDC sets
+Each of the checks from ``check-scan-shift`` to ``check-models`` has a
+``-bad`` target that shows it failing. The SDC sets
 no slew limit on clock paths, so no clock-slew script is needed.
 
 The sign-off command judges the bench, coverage and mutants on the RTL, and the

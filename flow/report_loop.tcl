@@ -6,6 +6,11 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+# The failing demonstration adds a multicycle path on the loop here.
+if {[info exists ::env(LOOP_EXTRA_SDC)]} {
+    read_constraints $::env(LOOP_EXTRA_SDC)
+}
+set stem [expr {[info exists ::env(LOOP_STEM)] ? $::env(LOOP_STEM) : "$out/6_final_loop"}]
 
 # THE WINDOW REQUEST LOOP
 # The occupancy and fit registers, the context flag that picks the fit, and
@@ -24,12 +29,12 @@ if {[llength $loop_registers] == 0 || [llength $bank_pins] == 0} {
     fail "the loop's registers or the bank pins match nothing"
 }
 set period_ps [get_property [get_clocks clk] period]
-set report $out/6_final_loop.txt
-set summary $out/6_final_loop_summary.txt
+set report $stem.txt
+set summary ${stem}_summary.txt
 
 # EXCEPTIONS
 # as the timer holds them, with any that names the engine or the banks
-set exceptions_sdc $out/6_final_loop_exceptions.sdc
+set exceptions_sdc ${stem}_exceptions.sdc
 write_sdc -no_timestamp $exceptions_sdc
 set file [open $exceptions_sdc]
 set commands [regsub -all {\\\n} [read $file] " "]
