@@ -11,31 +11,31 @@ the plan.
 Clocks, resets and test
 -----------------------
 
-=============  ===  =====  =====================================================
-Port           Dir  Width  Function
-=============  ===  =====  =====================================================
-``clk``        in   1      core clock, 937.5 ps (southwest corner pin)
-``rst_n``      in   1      core reset, active low, asynchronous at the pin
-``ring_clk``   in   1      ring clock, 5 ns, asynchronous to ``clk``
-``ring_rst_n`` in   1      ring reset, active low, asynchronous at the pin
-``scan_en``    in   1      scan shift enable; 0 in functional mode
-``test_mode``  in   1      bypasses the reset synchronizers; 0 in functional mode
-``scan_in``    in   16     scan chain inputs (chain 15 is the ring domain)
-``scan_out``   out  16     scan chain outputs, driven low until scan insertion
-=============  ===  =====  =====================================================
+==============  ===  =====  ======================================================
+Port            Dir  Width  Function
+==============  ===  =====  ======================================================
+``clk``         in   1      core clock, 937.5 ps (southwest corner pin)
+``rst_n``       in   1      core reset, active low, asynchronous at the pin
+``ring_clk``    in   1      ring clock, 5 ns, asynchronous to ``clk``
+``ring_rst_n``  in   1      ring reset, active low, asynchronous at the pin
+``scan_en``     in   1      scan shift enable; 0 in functional mode
+``test_mode``   in   1      bypasses the reset synchronizers; 0 in functional mode
+``scan_in``     in   16     scan chain inputs (chain 15 is the ring domain)
+``scan_out``    out  16     scan chain outputs, driven low until scan insertion
+==============  ===  =====  ======================================================
 
 Fill port
 ---------
 
-=============== === ===== ====================================================
+=============== === ===== =====================================================
 Port            Dir Width Function
-=============== === ===== ====================================================
+=============== === ===== =====================================================
 ``fill_valid``  in  1     a beat is offered
 ``fill_ready``  out 1     the beat is taken at the rising edge where both are 1
 ``fill_data``   in  128   one code line, or eight scales
 ``fill_addr``   in  10    bit 9 is the tile; see below
 ``fill_scale``  in  1     0 for a code line, 1 for a scale beat
-=============== === ===== ====================================================
+=============== === ===== =====================================================
 
 A code beat (``fill_scale`` = 0) writes ``fill_data`` to line ``fill_addr[8:0]``
 of tile ``fill_addr[9]``. A tile has 512 lines of 128 bits, so it holds 2,048
@@ -105,15 +105,15 @@ descriptors still run.
 Operand port
 ------------
 
-============ === ===== ========================================================
+============ === ===== ====================================================
 Port         Dir Width Function
-============ === ===== ========================================================
+============ === ===== ====================================================
 ``op_valid`` out 1     a row is offered
 ``op_ready`` in  1     the row is taken at the rising edge where both are 1
 ``op_data``  out 512   lane ``i`` in bits ``[16i+15:16i]``, BF16
 ``op_tag``   out 8     the descriptor's tag
 ``op_last``  out 1     1 on the descriptor's last row
-============ === ===== ========================================================
+============ === ===== ====================================================
 
 Rows leave in descriptor order, and in the order given above within a
 descriptor. ``op_valid`` is low while the core is in reset, and ``op_last`` is
@@ -129,9 +129,9 @@ section Numerics defines it.
 Ordering where requests meet
 ----------------------------
 
-=============================================== ==============================================
+=============================================== ===============================================
 Case                                            Outcome
-=============================================== ==============================================
+=============================================== ===============================================
 two fills to one line or scale                  written in acceptance order; the later wins
 fill and descriptor read on one bank            the read goes first and the fill waits; data
                                                 follow the rows below
@@ -147,19 +147,19 @@ copy to the core is in flight                   flight has landed; reads return 
 ``SNAP`` written while a snapshot is in flight  the write is ignored
 snapshot against rows that transfer in the      the counters are copied at one ``clk`` edge;
 same cycles                                     which rows fall before it is free
-=============================================== ==============================================
+=============================================== ===============================================
 
 Register ring
 -------------
 
-================== === ===== ==================================================
+================== === ===== ==============================================
 Port               Dir Width Function
-================== === ===== ==================================================
+================== === ===== ==============================================
 ``ring_in_valid``  in  1     a ring byte is present
 ``ring_in_data``   in  8     the byte
 ``ring_out_valid`` out 1     a byte passed on, one ``ring_clk`` cycle later
 ``ring_out_data``  out 8     the byte passed on
-================== === ===== ==================================================
+================== === ===== ==============================================
 
 The ring carries packets of three bytes: ``HOP``, ``CMD`` and ``DATA``. Bytes may
 be separated by idle cycles. Every node passes every byte on one ``ring_clk``
@@ -171,18 +171,18 @@ replaces ``DATA`` with the register's value. Other nodes pass ``CMD`` and
 unchanged, and serves an unused address like any other (``SERVED`` set, read
 data 0). The first valid byte after a ring reset is a ``HOP`` byte.
 
-=========  ====  ==================================================================
-CMD bits   Name  Function
-=========  ====  ==================================================================
-7          WRITE 1 for a write, 0 for a read
-6          SERVED set by the node that served the packet
-5          --    passed unchanged
-4:0        ADDR  register address
-=========  ====  ==================================================================
+=========  ======  ======================================
+CMD bits   Name    Function
+=========  ======  ======================================
+7          WRITE   1 for a write, 0 for a read
+6          SERVED  set by the node that served the packet
+5          --      passed unchanged
+4:0        ADDR    register address
+=========  ======  ======================================
 
-=======  ===========  ====  =======  ==============================================
+=======  ===========  ====  =======  ================================================
 Address  Register     Type  Reset    Function
-=======  ===========  ====  =======  ==============================================
+=======  ===========  ====  =======  ================================================
 0x00     ``ID``       RO    0xD1     block identifier
 0x01     ``MODE``     RW    0x07     bit 0 ``DESC_EN``, bit 1 ``FILL_EN``,
                                      bit 2 ``COUNT_EN``; bits 7:3 read 0
@@ -195,7 +195,7 @@ Address  Register     Type  Reset    Function
 0x04-07  ``ROWS``     RO    0        snapshot of the row counter, byte 0 at 0x04
 0x08-0B  ``STALLS``   RO    0        snapshot of the stall counter, byte 0 at 0x08
 others   --           --    0        read 0, writes ignored
-=======  ===========  ====  =======  ==============================================
+=======  ===========  ====  =======  ================================================
 
 The row counter counts rows taken on the operand port, and the stall counter
 counts ``clk`` cycles with ``op_valid`` = 1 and ``op_ready`` = 0. Both count while
@@ -245,7 +245,7 @@ reset and that transfer has landed.
 =============== =============================================== ==============================
 Reset           Minimum low time                                Reason
 =============== =============================================== ==============================
-``rst_n``       4 ``clk`` cycles and 4 ``ring_clk`` cycles       2 ``clk`` edges to synchronize
+``rst_n``       4 ``clk`` cycles and 4 ``ring_clk`` cycles      2 ``clk`` edges to synchronize
                                                                 and 1 to clear; the ring must
                                                                 sample the core's reset flag
                                                                 low through its 2-flop

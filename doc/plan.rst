@@ -287,16 +287,16 @@ including the row and stall counters and the core's copies of ``MODE`` and
 Crossings
 ~~~~~~~~~
 
-=========================== ================== ==================================
-Crossing                    Scheme             Bound
-=========================== ================== ==================================
+============================ ================== ==================================
+Crossing                     Scheme             Bound
+============================ ================== ==================================
 ``MODE``, ``CREDIT`` to core held data, toggle  one core period, held data sampled
-                            request and        only after the toggle is seen
-                            acknowledge
-counter snapshot to ring    held data, toggle  one core period
-core reset flag to ring     synchronizer       one core period
-``rst_n``, ``ring_rst_n``   reset synchronizer one core period
-=========================== ================== ==================================
+                             request and        only after the toggle is seen
+                             acknowledge
+counter snapshot to ring     held data, toggle  one core period
+core reset flag to ring      synchronizer       one core period
+``rst_n``, ``ring_rst_n``    reset synchronizer one core period
+============================ ================== ==================================
 
 Each crossing has a ``dql_sync`` first stage, and the constraints bound the
 crossing paths with ``set_max_delay -ignore_clock_latency`` of one core period

@@ -121,7 +121,6 @@ Entry  Tile  Format         Orientation   Alignment  Rows  Cycles  Longest gap
 135    0     INT8 (code 3)  transposed    line       96    96      0
 136    0     INT8           untransposed  2          88    88      0
 137    0     INT8 (code 3)  transposed    line       64    64      0
-=====  ====  =============  ============  =========  ====  ======  ===========
 total                                                3035  3035    0
 =====  ====  =============  ============  =========  ====  ======  ===========
 
