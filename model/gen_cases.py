@@ -109,6 +109,12 @@ class Program:
         if self.open_descriptor[tile] is not None:
             self.fill.append(self.fill_word(OP_WAIT_DONE, self.open_descriptor[tile]))
             self.open_descriptor[tile] = None
+        self.record_beat(address, scale, data, race)
+        if race:
+            self.race_beat = self.segment_beats
+
+    def record_beat(self, address, scale, data, race):
+        tile = (address >> 9) & 1
         self.fill.append(self.fill_word(OP_BEAT, 0, address, scale, int(race), data))
         self.buffer.fill(address, scale, data)
         if scale:
@@ -119,8 +125,6 @@ class Program:
         self.ever_written |= keys
         self.segment_beats += 1
         self.last_beat_of_tile[tile] = self.segment_beats
-        if race:
-            self.race_beat = self.segment_beats
 
     def line(self, tile, line, data, race=False):
         self.beat(m.fill_line_address(tile, line), 0, data, race)
@@ -138,17 +142,7 @@ class Program:
         self.fill.append(self.fill_word(OP_WAIT_DONE, index))
 
     def beat_in_flight(self, address, scale, data):
-        tile = (address >> 9) & 1
-        self.fill.append(self.fill_word(OP_BEAT, 0, address, scale, 0, data))
-        self.buffer.fill(address, scale, data)
-        if scale:
-            keys = {(tile, "scale", 8 * (address & 0x3F) + j) for j in range(8)}
-        else:
-            keys = {(tile, "line", address & 0x1FF)}
-        self.written |= keys
-        self.ever_written |= keys
-        self.segment_beats += 1
-        self.last_beat_of_tile[tile] = self.segment_beats
+        self.record_beat(address, scale, data, False)
 
     # DESCRIPTOR STREAM
 
