@@ -247,8 +247,10 @@ proc insert_delay {iterm} {
 }
 
 # Leaf nets
-# A leaf net that spans more than 60 um is cut into pieces along its long
-# side, each with a copy of the leaf buffer at its centre.
+# A leaf net that spans more than 60 um is cut along its long side into
+# pieces of at most 40 um, each with a copy of the leaf buffer at its centre.
+# Pieces of equal sink count left a lone far sink on a piece 126 um long in
+# run r08, whose clock pin saw 81.7 ps of slew at TT.
 set dbu [$block getDbUnitsPerMicron]
 set split 0
 foreach driver [lsort -unique [lmap sink [core_sinks] {lindex $sink 1}]] {
@@ -263,14 +265,26 @@ foreach driver [lsort -unique [lmap sink [core_sinks] {lindex $sink 1}]] {
     if {$span <= 60.0} continue
     set axis [expr {$width > $height ? 1 : 2}]
     set order [lsort -real -index 0 [lmap term $loads {list [lindex [$term getAvgXY] $axis] $term}]]
-    set pieces [expr {int(ceil($span / 40.0))}]
-    set size [expr {int(ceil(double([llength $order]) / $pieces))}]
+    set pieces {}
+    set piece {}
+    foreach entry $order {
+        lassign $entry position term
+        if {[llength $piece] && ($position - $piece_start) / $dbu > 40.0} {
+            lappend pieces $piece
+            set piece {}
+        }
+        if {![llength $piece]} {
+            set piece_start $position
+        }
+        lappend piece $term
+    }
+    lappend pieces $piece
     set parent [[tree_input $driver] getNet]
-    for {set start 0} {$start < [llength $order]} {incr start $size} {
-        set piece [lmap entry [lrange $order $start [expr {$start + $size - 1}]] {lindex $entry 1}]
+    for {set index 0} {$index < [llength $pieces]} {incr index} {
+        set piece [lindex $pieces $index]
         set x [expr {round([tcl::mathop::+ {*}[lmap term $piece {lindex [$term getAvgXY] 1}]] / [llength $piece])}]
         set y [expr {round([tcl::mathop::+ {*}[lmap term $piece {lindex [$term getAvgXY] 2}]] / [llength $piece])}]
-        if {$start == 0} {
+        if {$index == 0} {
             $driver setLocation $x $y
             continue
         }
@@ -287,7 +301,7 @@ foreach driver [lsort -unique [lmap sink [core_sinks] {lindex $sink 1}]] {
         }
         incr split
     }
-    puts [format "cts: leaf %s spans %.1f um, cut into %d" [$driver getName] $span $pieces]
+    puts [format "cts: leaf %s spans %.1f um, cut into %d" [$driver getName] $span [llength $pieces]]
 }
 
 # Target
