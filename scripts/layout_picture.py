@@ -24,6 +24,19 @@ view = pya.LayoutView()
 view.load_layout(definition, options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
+
+# SHOWN LAYERS
+# Signal metal and the macros' obstructions only. The cell outlines of the
+# fillers, the implant layers and the M1, M8 and M9 supply shapes would cover
+# the routing at this size.
+shown = ("M2 ", "M3 ", "M4 ", "M5 ", "M6 ", "M7 ", "M4.OBS ")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current().dup()
+    properties.visible = properties.source.startswith(shown)
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
 view.zoom_fit()
 view.save_image(picture, 500, 720)
 
