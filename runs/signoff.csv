@@ -1,5 +1,5 @@
 name,figure,value
-nantahala_dql,bench_cycles,5584
+nantahala_dql,bench_cycles,5610
 nantahala_dql,bench_descriptors_beyond_credit,1
 nantahala_dql,bench_fill_beats_during_transposed_int8,118
 nantahala_dql,bench_fill_credit1_window_beats,6
@@ -9,6 +9,10 @@ nantahala_dql,bench_first_row_latency_align1_cycles,9
 nantahala_dql,bench_first_row_latency_align2_cycles,9
 nantahala_dql,bench_first_row_latency_align3_cycles,9
 nantahala_dql,bench_first_row_latency_cycles,9
+nantahala_dql,bench_old_or_new_lines_new,112
+nantahala_dql,bench_old_or_new_lines_old,250
+nantahala_dql,bench_old_or_new_pairs_new,24
+nantahala_dql,bench_old_or_new_pairs_old,120
 nantahala_dql,bench_rows_checked,3317
 nantahala_dql,bench_sustained_end_ns,4950
 nantahala_dql,bench_sustained_interval_pct,100
@@ -17,16 +21,16 @@ nantahala_dql,bench_sustained_rows,3035
 nantahala_dql,bench_sustained_start_ns,2103
 nantahala_dql,bench_tile_switch_idle_cycles,0
 nantahala_dql,bench_untransposed_to_transposed_idle_cycles,0
-nantahala_dql,cell_area_um2,10260.5
+nantahala_dql,cell_area_um2,9831.35
 nantahala_dql,core_area_um2,31513.6
 nantahala_dql,die_area_um2,33097.5
-nantahala_dql,excepted_endpoints,1442
-nantahala_dql,exceptions,12
-nantahala_dql,hold_slack_ns,0.00032
+nantahala_dql,excepted_endpoints,1448
+nantahala_dql,exceptions,11
+nantahala_dql,hold_slack_ns,0.005234
 nantahala_dql,max_delays_ns,10.9375
 nantahala_dql,period_ns,0.9375
-nantahala_dql,power_mw,55.5281
-nantahala_dql,setup_slack_ns,0.017882
-nantahala_dql,synth_cells,50770
-nantahala_dql,timed_endpoints,55728
-nantahala_dql,wire_length_um,417327
+nantahala_dql,power_mw,55.7116
+nantahala_dql,setup_slack_ns,0.007528
+nantahala_dql,synth_cells,50877
+nantahala_dql,timed_endpoints,69117
+nantahala_dql,wire_length_um,456430
