@@ -6,58 +6,77 @@ their BF16 scales in six SRAMs, reads fragments as descriptors name them
 (untransposed or through a corner-turn), multiplies each code by its scale with
 round-to-nearest-even and hands the matrix unit one row of 32 BF16 values a
 cycle. It is a flat ASAP7 hard macro at 937.5 ps (1,066.7 MHz) with an 8-bit
-register ring on its own 5 ns clock.
+register ring on its own 5 ns clock. The chip carries 128 instances.
 
-![Placed layout, run r06](doc/layout.png)
+![Routed layout, run r08](doc/layout.png)
 
-The picture is the placement of run r06 after the clock tree (frozen 144.99 x
-217.35 um core, code banks in two columns on the west side, scale banks beside
-them, lanes to the east).
+The picture is the final routed layout of run r08 (signal metal M2 to M7 and the SRAMs): die 149.31 x 221.67 um,
+code banks in two columns on the west side, scale banks beside them, lanes
+against the east edge.
 
-## Status
+## Targets and results
 
-The design is signed off. Run r06 rebuilt it with `make signoff` from a
-clean checkout, and `signoff run signoff/nantahala_dql.toml --record` on that
-layout (commit afee092) gave SIGNOFF PASS with 27 checks passing and none
-pending. Our own checks (scan shift, clock skew and insertion, utilization,
-Vt mix) pass on the same layout. `runs/signoff.csv` holds the recorded
-figures.
-
-RTL freeze is declared at commit 9e1a836 with the outline fixed at a core of
-144.99 x 217.35 um (2,685 sites by 805 rows) and a die of 149.31 x 221.67 um.
-The outline gives 54% for the 17,022.5 um2 of cells, taps and macros that the
-first full pass (r03) routed. From here on an RTL change needs a reason from a
-report, a review or a failing test.
-
-Note that two margins are thin. Hold at FF has 0.3 ps of slack on scan
-inputs fed straight from the previous register, and static IR drop is 1.96%
-of VDD against 2%. Both figures rest on the SRAMs' typical-only timing and on
-the specification's macro powers, so they are estimates (runs/r06).
+Every figure below comes from run r08, one `make signoff` from a fresh
+clone of commit 626f70d (runs/r08_signoff.rst). The 1.5:1 ratio applies to the
+core, the rows' rectangle; the die adds a 2.16 um margin on every side.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
-| bit-exact against the reference model | every row of 11 bench runs matches | r06 sign-off run, daa5d78 |
-| one row per cycle sustained (interval at most 100%) | 100% over 3,035 rows, all formats, both orientations, two tile switches | bench `workload`, r06, daa5d78 |
-| first row at most 10 cycles after acceptance | 9 cycles at every alignment | bench `workload`, r06, daa5d78 |
-| mutants (26 of 30, 14 of 20 in control) | 30 of 30, 19 of 20 | r06, daa5d78 |
-| coverage 90% of lines and branches | 100% lines, 99.8% branches | r06, daa5d78 |
-| core clock 937.5 ps met at SS with 5% OCV | +17.9 ps setup at SS (func), extracted | r06, daa5d78 |
-| hold met at FF (and SS) | +0.3 ps at FF, +13.5 ps at SS, both modes | r06, daa5d78 |
-| ring clock 5 ns | met; worst setup in func at SS is on clk | r06, daa5d78 |
-| full scan, clock gating | 13,300 of 13,304 flops are scan flops (the 4 not are reset synchronizers); 16 chains shift a pattern through on the routed netlist | r06 `check-scan-shift`, daa5d78 |
-| clock skew 80 ps, insertion 350 ps from the corner pin | skew 64.0 / 48.9 / 54.0 ps at SS / FF / TT; insertion at most 316.9 ps at SS | r06 `check-clocks`, daa5d78 |
-| clock-pin slew 60 ps (sign-off clocks check) | 45.8 ps | r06, daa5d78 |
-| SLVT at most 25% of cells | 3.4% | r06 `check-vt`, daa5d78 |
-| outline 1.5:1 at 54%, fixed at freeze | 144.99 x 217.35 um core; 53.17% after routing | r06 `check-utilization`, daa5d78 |
-| pins: operand east, fill and descriptor west, ring south, clock southwest | held by `make check-floorplan` | r06, daa5d78 |
-| signals M1 to M7 (we use M2 to M7), M8 and M9 for power | held by `make check-floorplan` and the sign-off routing check | r06, daa5d78 |
-| static IR drop 2% per rail | 1.96% (VDD), 1.90% (VSS), estimate | r06, daa5d78 |
-| DRC and LVS | 0 judged DRC markers, LVS passes, 0 router violations | r06, daa5d78 |
-| GDS, LEF, netlist, SS and FF timing models | written by `make handoff` from the r06 layout | r06, daa5d78 |
+| bit-exact against the reference model | every row of the 12 bench runs matches on the RTL, and on the synthesized and final netlists from four starts each | r08, 626f70d |
+| one row per cycle sustained (interval at most 100%) | 100% over 3035 rows, longest gap 0 cycles, all formats, both orientations, two tile switches (runs/sustained_workload.rst) | r08, 626f70d |
+| first row at most 10 cycles after acceptance | 9 cycles at every alignment | r08, 626f70d |
+| mutants (85% of 30, 70% of 20 in control) | 100% and 95% | r08, 626f70d |
+| coverage 90% of lines and branches | 100% of lines, 99.76% of branches | r08, 626f70d |
+| core clock 937.5 ps met at SS with 5% OCV | setup +7.5 ps at SS, +157.0 at TT, +232.4 at FF (func, extracted) | r08, 626f70d |
+| hold met at FF (and SS), 8 ps uncertainty | +5.2 ps at FF, +9.2 at TT, +14.1 at SS, both modes | r08, 626f70d |
+| ring clock 5 ns, asynchronous | met; every crossing has a listed scheme (sign-off crossings check) | r08, 626f70d |
+| scan shift at 100 MHz | setup +4100.1 ps at SS with every scan flop timed; hold as func; 16 chains shift on the final netlist (own check) | r08, 626f70d |
+| full scan, clock gating | 13303 of 13307 flops are scan flops (the 4 others are reset synchronizers); every clock gate is an ICG with its test enable on scan_en | r08, 626f70d |
+| clock skew 80 ps, insertion 350 ps from the corner pin | skew 52.2 / 47.9 / 47.6 ps at SS / TT / FF; insertion at most 343.2 / 270.3 / 233.2 ps (own check, nominal) | r08, 626f70d |
+| clock-pin slew 60 ps (sign-off clocks check) | 81.7 ps | r08, 626f70d |
+| port registers within 5% of the period of the mean arrival | 26.6 ps at most | r08, 626f70d |
+| SLVT at most 25% of cells | 3.8% | r08, 626f70d |
+| outline 1.5:1 at 54%, fixed at freeze | core 144.99 x 217.35 um (1.499:1), die 149.31 x 221.67 um (33097.5 um2); 51.81% after routing | r08, 626f70d |
+| pins: operand east, fill and descriptor west, ring south, clock southwest | held by make check-floorplan in CI | r08, 626f70d |
+| signals M1 to M7, M8 and M9 for power | signals on M2 to M7; M8 and M9 carry only the grid (sign-off routing check) | r08, 626f70d |
+| static IR drop 2% per rail | 1.29% on VDD, 1.18% on VSS (estimate: SRAM power from the specification) | r08, 626f70d |
+| DRC and LVS | 0 judged DRC markers on 69 of the 345 windows of 10 um; the stock classes are not judged; LVS passes; 0 router violations | r08, 626f70d |
+| GDS, LEF, netlist, SS and FF timing models | written by make handoff; models within 10.1 ps of flat timing (own check, 12 ps allowed) | r08, 626f70d |
+verdict: FAIL ; cells 58767 cell area 9831.4 power 55.7
 
-About 50,800 cells and 13,300 flops after synthesis, 64,414 placed after the
-tree and repair; power 55.5 mW on the workload at TT. The run records in
-`runs/` give the details and how each figure was made.
+## Status
+
+The block is not signed off yet. Run r08, one `make signoff` from a fresh
+clone of commit 626f70d, passed 27 of the sign-off command's checks and every
+one of our own checks. It failed the `clocks` check on a single clock pin:
+`u_out.head[520]_reg/CLK` saw 81.7 ps of slew at TT against 60 ps. The clock
+tree stage had cut a 159 um leaf net into pieces of equal sink count and left
+that flop 105 um from its buffer. Commit e3e481f cuts leaf nets into pieces of
+at most 40 um instead. Its own run from a fresh clone (r09) was started and
+had not finished when this version was committed, so `signoff/pending` lists
+the slew item with its figure, and release 1.0 has not been made.
+
+Closed since r06 (runs/r07_closure_trials.rst, runs/r08_signoff.rst):
+
+* Shift mode times every scan flop. `scan_en` is an input there, not a case
+  analysis, which had left 12,580 registers behind clock gates untimed.
+* Chains are ordered by clock gate. Hold buffers fell from 10,047 to 3,094 and
+  hold at FF rose from +0.3 to +5.2 ps.
+* M7 and M8 straps at 10.8 um took the static drop from 1.96% to 1.29% of VDD.
+* The ECO route drops the clock nets' spacing rule, so a buffered ECO routes
+  (four hold buffers on the r06 route, 7.7 minutes, no marker).
+* A core reset during a counter snapshot now gives the value the interface
+  note states (bench case `snapshot_reset`).
+
+Open or thin:
+
+* The clock-pin slew item above, on `signoff/pending`.
+* Clock insertion at SS reaches 343.2 ps against 350 ps, setup at SS has
+  +7.5 ps and hold at FF +5.2 ps.
+* The SRAM timing views are typical only and the macro powers are the
+  specification's, so paths through the SRAMs and the IR figure are estimates.
+* The DRC deck runs on 69 of the die's 345 windows of 10 um and does not judge
+  the kit's stock classes.
 
 ## Tools
 
@@ -72,32 +91,33 @@ ASAP7 platform of the installed flow (`$FLOW_HOME/platforms/asap7`).
 This is the test command that CI runs (`.ci/run` installs pytest and calls
 it). It runs the model's unit checks, regenerates and compares the bench
 vectors, the four-state check and its failing demonstration, `signoff run
---only lock,design,bench,mutants,coverage`, the flow through global placement with the
-floorplan check and `signoff run --early` on that database, and the floorplan
-check's failing demonstration.
+--only lock,design,bench,mutants,coverage`, the flow through global placement
+and scan stitching with the floorplan check and `signoff run --early` on that
+database, and the floorplan check's failing demonstration.
 
-`make signoff` rebuilds to GDS, runs the whole sign-off configuration and
-our own checks (`check-scan-shift`, `check-clocks`, `check-utilization`,
-`check-vt`); it takes hours and runs outside CI.
+`make signoff` rebuilds everything from the RTL to GDS, writes the hand-off
+views, runs the whole sign-off configuration and then our own checks
+(`check-scan-shift`, `check-clocks`, `check-utilization`, `check-vt`,
+`check-models`, `loop-report`). It takes about two hours on 8 threads and
+runs outside CI. After a change that moves the recorded figures, run it as
+`make signoff SIGNOFF_FLAGS=--record` and commit `runs/signoff.csv`.
+`make checks-bad loop-report-bad` shows each own check failing on a bad input.
 
-`make handoff`, also part of `make signoff`, writes the integrator's views of the
-final layout (GDS, LEF, netlist, SPEF, SDC, SS and FF Liberty) to `build/flow/handoff/`.
-
-Other targets: `make place` (flow to detailed placement), `make loop-report`
-(the window request loop's path), `make picture` (doc/layout.png from the
-placed database).
+`make handoff` writes the integrator's views of the final layout to
+`build/flow/handoff/`: GDS, LEF, the Verilog netlist, SPEF for SS, TT and FF,
+the SDC of each mode, and SS and FF Liberty timing models (doc/integration.rst).
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | the plan (specification), the interface note, the review table |
+| `doc/` | the plan (specification), the interface note, the integration notes, the review table |
 | `rtl/` | the Verilog RTL, one module per file |
 | `tb/` | the testbench, the four-state check, the SRAM models |
 | `model/` | the reference model, its checks, the vector generator |
 | `tests/cases/` | generated bench vectors and the bad inputs of our own checks |
 | `constraints/` | SDC by mode |
-| `flow/` | synthesis and physical design scripts, one per stage |
-| `scripts/` | our own checks and the layout picture |
+| `flow/` | synthesis, physical design and hand-off scripts, one per stage |
+| `scripts/` | our own checks, the layout picture and the IR map |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `runs/` | the table of runs and a record of each run that decided something |
