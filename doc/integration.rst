@@ -5,14 +5,16 @@ Nantahala-DQL is the dequantizing weight-fragment loader of the matrix unit,
 built as one flat ASAP7 hard macro. The chip carries 128 instances, two in
 each of the 64 compute units. The core runs on ``clk`` at 937.5 ps and the
 register ring on ``ring_clk`` at 5 ns, and the two clocks are asynchronous.
-Measured figures come from run r06, whose layout was built at commit daa5d78
-and passed the sign-off command. Limits are the specification's
-(Nantahala-DQL plan, Nantahala-DQL interface).
+Measured figures come from run r08, ``make signoff`` on a fresh clone of
+commit 626f70d. The sign-off command failed r08 on the slew of one clock pin
+(see Estimates and open items), so this layout is not signed off. Limits are
+the specification's (Nantahala-DQL plan, Nantahala-DQL interface).
 
 Outline
 -------
 
-Outline of the r06 layout:
+Outline of the r08 layout, from the sign-off command's figures and the final
+DEF:
 
 ======================== =====================================================
 Item                     Figure
@@ -25,9 +27,10 @@ die in sites and rows    2,765 sites of 0.054 um by 821 rows of 0.27 um
 
 The 1.5:1 ratio of the specification applies to the core (217.35 / 144.99 =
 1.499), with the long sides east and west. The die, with its margin, comes to
-1.485:1. The abstract obstructs every metal from M1 to M9 and the threshold
-implant layers over the whole die, so nothing of the chip may be routed over
-the block.
+1.485:1. The abstract obstructs M1 to M7 and the threshold implant layers
+over the whole die, so nothing of the chip may be routed over the block on
+those layers. On M8 it obstructs only the block's power straps, and on M9 it
+holds the supply pins alone (see Power).
 
 Pins
 ----
@@ -38,7 +41,7 @@ from the block's origin. Within each group they follow the order of the port
 list below, buses from bit 0, from south to north on the west and east edges
 and from west to east on the south edge. Spans are measured from the die's
 southwest corner (y on the west and east edges, x on the south edge), from
-the r06 abstract.
+the r08 abstract.
 
 ================ ==================================================== ===== ====== ====== ==================
 Interface        Ports in order along the edge                        Pins  Side   Layers Span (um)
@@ -73,7 +76,7 @@ Orientation
 The neighbours expect the operand port on the east (abutting the matrix
 unit), the fill and descriptor ports on the west, the ring, resets and test
 pins on the south and ``clk`` at the southwest corner. We checked each
-orientation of the r06 abstract against these sides and against the kit's
+orientation of the r08 abstract against these sides and against the kit's
 track grid (M4 and M6 across the west and east edges, M5 and M7 across the
 south edge, offsets and pitches as in the layout).
 
@@ -108,43 +111,44 @@ Clocks
 ------
 
 ``clk`` enters at the southwest corner on M5, and the block's own tree (SLVT
-buffers and clock gates, wired on M5 and M6 and balanced after it was built)
-runs from there. The chip's tree must treat the ``clk`` pin as a sink whose
+buffers and clock gates, wired on M5 and M6, with LVT delay buffers added
+when it was balanced after it was built) runs from there. The chip's tree must treat the ``clk`` pin as a sink whose
 insertion delay is the mean arrival at the port registers given below, so
 that those registers are balanced with the neighbours' registers. Every input,
 ``clk`` included, was timed with a ``BUFx2_ASAP7_75t_L`` driving it.
 
-Insertion delay of ``clk`` from the pin to the 13,191 flops in r06, at
+Insertion delay of ``clk`` from the pin to the 13,191 flops in r08, at
 nominal delays on the routed and extracted layout (our clock check,
 ``make check-clocks``, the same in both modes). The specification allows
-350 ps of insertion and 80 ps of skew.
+350 ps of insertion and 80 ps of skew, and the latest flop at SS is 6.8 ps
+inside the first.
 
 ====== ========== =========== ========== ========== ==================
 Corner Min (ps)   Mean (ps)   Max (ps)   Skew (ps)  SRAM clock pins
                                                     (ps)
 ====== ========== =========== ========== ========== ==================
-SS     252.9      273.6       316.9      64.0       261.0 to 300.0
-TT     194.4      213.3       248.4      54.0       210.9 to 240.0
-FF     164.3      182.1       213.2      48.9       185.3 to 209.3
+SS     291.0      315.8       343.2      52.2       298.9 to 325.7
+TT     222.5      245.0       270.3      47.9       243.6 to 253.4
+FF     185.6      208.2       233.2      47.6       209.2 to 217.5
 ====== ========== =========== ========== ========== ==================
 
 The port budgets count from the mean clock arrival at the registers on port
 paths, so these are the arrivals that the neighbours must match. In the
-table below, the first three columns are the r06 sign-off command's clocks
-check (940 registers on ``clk`` port paths, 31 on ``ring_clk``), which allows
+table below, the first three columns are the r08 sign-off command's clocks
+check (944 registers on ``clk`` port paths, 32 on ``ring_clk``), which allows
 46.9 ps on ``clk`` (5% of the period) and 250 ps on ``ring_clk`` between any
 of them and the mean. The last column is our own measurement of the 523
-registers behind the operand outputs, at nominal delays on the r06 layout and
-extraction, the way our clock check measures the tree.
+registers behind the operand outputs, at nominal delays on the r08 layout
+with the hand-off SPEF.
 
 ====== ================== ================== ================== =======================
 Corner ``clk`` mean at    farthest from the  ``ring_clk`` mean  operand output
        port registers     mean               at port registers  registers, min / mean
        (ps)               (ps)               (ps)               / max (ps)
 ====== ================== ================== ================== =======================
-SS     266.1              20.1               122.4              252.9 / 266.1 / 283.0
-TT     208.0              18.4               92.9               194.4 / 207.4 / 220.9
-FF     177.9              22.5               77.5               164.3 / 177.6 / 191.5
+SS     306.8              21.6               129.8              294.4 / 306.4 / 326.5
+TT     238.8              19.4               98.0               225.6 / 237.2 / 256.1
+FF     203.3              18.9               81.2               189.2 / 200.8 / 220.4
 ====== ================== ================== ================== =======================
 
 For the abutted matrix unit, the registers that capture ``op_data``,
@@ -152,9 +156,11 @@ For the abutted matrix unit, the registers that capture ``op_data``,
 ``op_ready``, should be clocked at the block's mean arrival at its port
 registers. A difference between the two clocks comes out of the operand
 port's outside budget for setup, or out of its zero minimum delay for hold.
-The operand output registers hold the block's earliest flop at every corner
-(``u_out.head[207]_reg``), and their own mean matches the mean over all port
-registers within 0.6 ps.
+The operand output registers' own mean matches the mean over all port
+registers within 2.5 ps. Their earliest, ``u_out.head[311]_reg``, is also
+the port register farthest from the mean in the sign-off check at every
+corner, but the two measurements place it differently (285.2 ps in the
+sign-off check at SS, 294.4 ps in ours), and we have not reconciled them.
 
 Port budgets
 ------------
@@ -165,9 +171,9 @@ the clock pin. An input's data may arrive at the pin at most that long after
 the mean arrival, and an output's data must be at the pin in time for that
 much delay outside. Every minimum delay is 0, so the neighbours meet their own
 hold with their own wire and logic. The delivered SDC files carry the budgets
-as numbers. In r06, ``u_out.slot0[504]_reg/CLK`` stands in them for the mean
-arrival of ``clk`` and ``u_ring.ring_stalls[18]_reg/CLK`` for that of
-``ring_clk``.
+as numbers. In r08, ``u_cturn.u_array.gen_row[4].gen_bank[1].entry[49]_reg/CLK``
+stands in them for the mean arrival of ``clk`` and
+``u_ring.ring_rows[14]_reg/CLK`` for that of ``ring_clk``.
 
 ==================== ============ =============== ============== =============
 Interface            Clock        Outside, max    Setup          Inside the
@@ -182,12 +188,17 @@ scan 0 to 14, func   ``clk``      375 (40%)       28             534.5
 scan 15, func        ``ring_clk`` 2,000 (40%)     150            2,850
 scan, shift          both, 10 ns  4,000 (40%)     28 and 150     5,972 and
                                                                  5,850
+``scan_en``, shift   ``clk``,     5,000 (50%)     28             4,972
+                     10 ns
 ==================== ============ =============== ============== =============
 
 Hold uncertainty is 8 ps on both clocks. Outputs are timed into 3.0 fF.
 Sign-off derates cells and nets by 5% early and late, and the SRAMs by 10%.
-``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` have no budget (see
-Resets and Scan).
+In shift the other interfaces keep their functional budgets against the 10 ns
+clocks. The input delay of ``scan_en`` in shift is its minimum as well, since
+the tester moves it half a shift period after the clock. ``rst_n``,
+``ring_rst_n`` and ``test_mode`` have no budget, nor has ``scan_en`` in func
+(see Resets and Scan).
 
 Hand-off views
 --------------
@@ -200,70 +211,116 @@ Hand-off views
 
    * - View
      - Contents
+   * - ``nantahala_dql.gds``
+     - layout
    * - ``nantahala_dql.lef``
-     - outline, the 772 signal pins, ``VDD`` and ``VSS`` on M9, and a
-       whole-die obstruction on M1 to M9
+     - outline, the 772 signal pins, ``VDD`` and ``VSS`` on M9, an
+       obstruction over the whole die on M1 to M7, and the power straps alone
+       on M8
+   * - ``nantahala_dql.v``
+     - final netlist
+   * - ``nantahala_dql_SS.spef``, ``nantahala_dql_TT.spef``,
+       ``nantahala_dql_FF.spef``
+     - parasitics of the final layout, one extraction with the via
+       resistances of the sign-off extraction, written once for each corner
+   * - ``nantahala_dql_func.sdc``, ``nantahala_dql_shift.sdc``
+     - each mode's constraints as the timer writes them, with the clocks, the
+       budgets as numbers and the bounds of the clock-domain crossings
    * - ``nantahala_dql_SS.lib``
      - slow model at 0.63 V and 100 C, functional mode, routed and extracted
        wires, propagated clocks
    * - ``nantahala_dql_FF.lib``
      - fast model at 0.77 V and 0 C, the same
-   * - ``nantahala_dql.v``
-     - final netlist
-   * - ``nantahala_dql_SS.spef``, ``nantahala_dql_TT.spef``,
-       ``nantahala_dql_FF.spef``
-     - parasitics of the final layout, one file for each corner
-   * - ``nantahala_dql_func.sdc``, ``nantahala_dql_shift.sdc``
-     - each mode's constraints as the timer writes them, with the clocks, the
-       budgets as numbers, ``scan_en`` and ``test_mode`` held by case analysis
-       and the bounds of the clock-domain crossings
-   * - ``nantahala_dql.gds``
-     - layout
 
-The r06 hand-off was written before the parasitics and constraints were split
-by corner and mode, and held one SPEF and the functional SDC only. The
-figures below are read from the r06 views.
+The kit has a single set of extraction rules, so the three SPEF files hold
+the same parasitics, as the sign-off command's own extraction does
+(76.51 pF of wire at each corner in r08). The func SDC holds
+``scan_en`` and ``test_mode`` at 0 by case analysis. The shift SDC holds
+``test_mode`` at 1 and times ``scan_en`` as an input (see Scan). There is no
+typical model and no shift-mode model. The figures below are read from the
+r08 views.
 
-Each model has a setup and a hold check on every input against its clock,
-a clock-to-output arc on every output, and the clock-tree path of ``clk``
-and ``ring_clk``. ``rst_n`` and ``ring_rst_n`` have a setup check only,
-because the constraints give them no hold check. ``scan_en`` and
-``test_mode`` have no arc, since the models are written in functional mode.
-The cell area is the die.
+The models are written by the timer from the routed layout and then
+corrected, because the timer's model leaves out some of what the flat design
+is timed with.
+
+* Every input has a setup and a hold check against its clock. The timer
+  writes these without the 5% derate, so the slack that the derate costs
+  inside the block is added back to each check.
+* Every output has the timer's late clock-to-output arc and an early copy,
+  earlier by the spread between the port's earliest and latest arrival, for
+  hold at the top. The timer keeps only one arc between two pins unless
+  their conditions differ, so the early copy is written twice, with
+  ``when`` = ``scan_en`` and ``when`` = ``!scan_en``, and one copy stays
+  whatever case analysis the top sets.
+* ``rst_n`` and ``ring_rst_n`` have setup and hold arcs to the first stage
+  of their synchronizers. The model session drops the bound and the hold
+  exception of the reset pins, so that the integrator decides how to time
+  an asynchronous pin.
+* ``scan_en`` and ``test_mode`` are held by case analysis in func and would
+  have no arc. Their setup and hold arcs come from a second model with both
+  free, and carry no derate.
+* ``VDD`` and ``VSS`` are supply pins, and the cell area is the die
+  (33,097.548 um2).
 
 The arcs are referenced to the clock pin, so the insertion delay appears in
 them. Because the clock reaches the port registers well after the pin, the
 hold checks are large and some setup checks are negative. A chip tree
 that balances the block as a sink, as above, meets them with the zero
-minimum delays of the budgets. Worst of each interface in the r06 models
-(clock-to-output at 2.88 fF):
+minimum delays of the budgets. Worst of each interface in the r08 models,
+with the clock-to-output delays at 2.88 fF (the latest arc at SS, the
+earliest copy at FF):
 
 ============= ============ =========== ============== ============ =========== ==============
 Interface     Setup SS     Hold SS     Clock to out   Setup FF     Hold FF     Clock to out
-              (ps)         (ps)        SS, max (ps)   (ps)         (ps)        FF, min (ps)
+              (ps)         (ps)        SS, late max   (ps)         (ps)        FF, early min
+                                       (ps)                                    (ps)
 ============= ============ =========== ============== ============ =========== ==============
-fill          80.0         145.7       603.9          6.5          127.1       374.7
-descriptor    143.1        162.8       571.4          39.9         128.9       341.9
-operand       99.1         212.1       693.8          31.3         145.3       214.2
-register ring 210.7        44.7        406.1          98.1         39.5        126.7
-scan          28.6         193.2       495.8          -4.5         141.0       138.7
-resets        -49.4        --          --             -43.4        --          --
+fill          1.7          197.9       566.8          -37.7        157.2       264.1
+descriptor    143.2        230.7       613.2          39.1         167.1       253.6
+operand       131.0        256.2       697.3          53.4         174.0       219.9
+register ring 239.1        51.5        302.1          115.5        43.6        129.1
+scan          31.6         241.0       614.8          -1.0         163.0       134.9
+resets        -52.5        315.5       --             -44.1        211.0       --
+``scan_en``,  489.5        184.5       --             250.2        119.2       --
+``test_mode``
 ============= ============ =========== ============== ============ =========== ==============
 
 ============== =================== ============ =================== ============
 Clock pin      Tree path SS,       Pin cap SS   Tree path FF,       Pin cap FF
                min to max (ps)     (fF)         min to max (ps)     (fF)
 ============== =================== ============ =================== ============
-``clk``        227.1 to 318.6      2.60         151.3 to 218.0      2.85
-``ring_clk``   86.6 to 107.7       7.87         60.2 to 68.9        8.86
+``clk``        255.1 to 342.4      5.02         167.3 to 236.4      5.76
+``ring_clk``   88.7 to 108.7       9.84         62.1 to 69.9        10.83
 ============== =================== ============ =================== ============
 
 The models' tree paths are the timer's own and do not equal the nominal
 figures of our clock check. We have not reconciled the two.
 
-There is no typical model and no shift-mode model. The kit has a single set
-of extraction rules, so the three SPEF files hold the same parasitics, as the
-sign-off command's own extraction does (68.25 pF of wire at each corner).
+Our model check (``make check-models``) puts the LEF into a one-instance top,
+times the SS and FF models alone with the port budgets, the drivers, the
+loads and the derates of the functional constraints, and compares the setup
+and hold slack of every port with the flat slack of the final layout and the
+hand-off SPEF. The two must agree within 12 ps. In r08 it compared 3,072 port
+slacks and passed:
+
+============ ================= ===================
+Corner and   Largest           Port
+check        difference (ps)
+============ ================= ===================
+SS setup     10.1              ``ring_out_data[1]``
+SS hold      7.0               ``scan_in[15]``
+FF setup     3.8               ``op_valid``
+FF hold      -2.3              ``op_valid``
+============ ================= ===================
+
+The check prints the slacks of ``scan_en`` and ``test_mode`` without
+comparing them, since func holds both by case analysis and their arcs come
+from a session without derates. In r08 the model is 15 to 29 ps more optimistic on six of their
+eight slacks, about what the derate that these arcs leave out costs on the
+other inputs. The setup of ``test_mode`` is far apart: the model gives
+-109.7 ps at SS and +31.1 ps at FF, the flat design -1,913.0 ps and
+-1,865.1 ps. We have not traced that difference.
 
 Resets
 ------
@@ -273,7 +330,9 @@ two-flop ``dql_reset_sync`` on its own clock, so it is asserted and released
 on a clock edge, and the handshake outputs that it forces low are timed
 against their budgets. The constraints bound the wire from each reset pin to
 its synchronizer to one core period (937.5 ps), without clock latency and
-without a hold check. Both clocks must run during either reset.
+without a hold check. The models instead give both pins setup and hold arcs
+to the first synchronizer stage (see Hand-off views). Both clocks must run
+during either reset.
 
 ============== ======================================= ===============================================
 Reset          Minimum low time                        Effect
@@ -293,12 +352,19 @@ forces a full transfer of ``MODE`` and ``CREDIT`` to the core. At power-up
 both resets are asserted with both clocks running, and they may be released
 together or in either order. If ``rst_n`` is first sampled low at ``clk``
 edge ``k``, ``fill_ready``, ``desc_ready`` and ``op_valid`` are low from edge
-``k+1``, and no transfer happens from edge ``k+2``. After the core leaves reset, ``fill_ready`` and ``desc_ready`` stay
-low until the ring has sent ``MODE`` and ``CREDIT`` again and the copy has
-landed, within 8 ``ring_clk`` and 6 ``clk`` cycles. The ring sends only once
-it is out of reset itself, so with both resets held the block takes nothing
-until both have ended. Nantahala-DQL interface, section Resets, gives what
-each reset alone does.
+``k+1``, and no transfer happens from edge ``k+2``. After the core leaves
+reset, ``fill_ready`` and ``desc_ready`` stay low until the ring has sent
+``MODE`` and ``CREDIT`` again and the copy has landed, within 8 ``ring_clk``
+and 6 ``clk`` cycles. The ring sends only once it is out of reset itself, so
+with both resets held the block takes nothing until both have ended.
+
+A core reset may also start while a counter snapshot (a write to ``SNAP``)
+is in flight. The ring then copies zero into ``ROWS`` and ``STALLS`` if the reset starts
+within the window that Nantahala-DQL interface, section Resets, gives, and
+either zero or the counts from before the reset if it starts later. That
+section also gives what each reset alone does. In r08 the bench case
+``snapshot_reset`` passed on the RTL and, in the sign-off command's gate
+simulation, on the synthesized and final netlists.
 
 Register ring
 -------------
@@ -315,22 +381,25 @@ served by the (n+1)th node downstream. Every instance returns the same ``ID``
 ``clk``. All crossings between the two are inside the block. A write to
 ``MODE`` or ``CREDIT`` takes effect in the core within 6 ``ring_clk`` and 6
 ``clk`` cycles after its ``DATA`` byte enters the node. ``ring_clk`` clocks
-the ring's 111 scan flops (chain 15) and its reset synchronizer, and its tree
+the ring's 114 scan flops (chain 15) and its reset synchronizer, and its tree
 is short (see the clock pins in the models above).
 
 Scan
 ----
 
 Every flop but the four of the two reset synchronizers is a scan flop, so
-13,300 of 13,304 are on a chain. No chain crosses a clock domain and none
-needs a lockup latch. Chains of r06:
+13,303 of 13,307 are on a chain. No chain crosses a clock domain and none
+needs a lockup latch. The flops are ordered by the clock gate that drives
+them and by placement within each gate's group, then cut into chains, so the
+16 chains of r08 cross only 73 clock drivers in all (13,189 ``clk`` flops
+under 74 drivers, 114 ``ring_clk`` flops under 2). Chains of r08:
 
 =============== ============ =============== ============================
 Chains          Clock        Flops each      Data at ``scan_out``
 =============== ============ =============== ============================
 3, 7, 11, 14    ``clk``      880             as shifted in
 0 to 14, others ``clk``      879             inverted
-15              ``ring_clk`` 111             inverted
+15              ``ring_clk`` 114             as shifted in
 =============== ============ =============== ============================
 
 The kit's scan flop (SDFH) has only a QN output, so a chain inverts once for
@@ -349,17 +418,26 @@ shift       1           1             both clocks at 10 ns (100 MHz), clock gate
                                       tester through the synchronizers' bypass
 =========== =========== ============= =====================================================
 
-``scan_en`` and ``test_mode`` are static and change only between modes. A
-load takes as many shifts as the longest chain (8.8 us at 100 MHz). On the
-r06 netlist our shift check (``make check-scan-shift``) passed a pattern through each of the 16 chains in
-a zero-delay simulation with the kit's cell models, and the sign-off timed
-the shift mode at SS, TT and FF.
+``test_mode`` is static and changes only between modes. In shift the
+constraints time ``scan_en`` as an input that the tester moves half a shift
+period (5 ns) after the rising edge of ``clk``, counted from the mean arrival
+like the budgets. Held at 1 by case analysis instead, it would stop the
+timer's clock at every clock gate, and only the ungated flops would be timed
+in shift. A load takes as many shifts as the longest chain (8.8 us at
+100 MHz).
+
+On the r08 netlist our shift check (``make check-scan-shift``) passed a
+pattern through each of the 16 chains (1,008 shifts) in a zero-delay
+simulation with the kit's cell models. The sign-off command timed the shift
+mode at SS, TT and FF. Its worst shift setup is +4,100.1 ps at SS, from
+``scan_en`` to ``u_ring.u_snap_copy_gate.u_icg/SE``, and hold in shift is
+the same as in func.
 
 Power
 -----
 
 The supply pins are the M9 straps of the block's grid, running north to
-south over the core (r06 abstract).
+south over the core (r08 abstract).
 
 ===== ====== ====== ============ =============================== ================
 Net   Layer  Straps Width (um)   Left edges, x (um)              y (um)
@@ -368,8 +446,10 @@ VSS   M9     7      1.6          6.76 + 21.6k, k = 0 to 6        2.151 to 219.51
 VDD   M9     7      1.6          9.96 + 21.6k, k = 0 to 6        2.151 to 219.519
 ===== ====== ====== ============ =============================== ================
 
-The M9 obstruction covers the whole die, so the chip's grid meets the straps
-where they lie and does not cross the block on M8 or M9.
+The abstract has no M9 obstruction, and on M8 it obstructs only the block's
+40 straps (1.6 um wide, east to west, every 10.8 um for the pair). The chip's
+grid meets the M9 straps where they lie, and the chip may route on M8 between
+the block's straps and on M9 between its pins.
 
 =================== ======== ============ ======================================
 Layer               Width    Pitch (um)   Use
@@ -378,21 +458,22 @@ Layer               Width    Pitch (um)   Use
 M1, M2              0.018    0.27         rails on every row
 M5                  0.312    10.8         gathers the rails' current
 M6                  0.288    10.8         joins M5 to M7
-M7                  0.544    21.6         joins M6 to M8
-M8, M9              1.6      21.6         mesh, M9 straps are the supply pins
+M7                  0.544    10.8         joins M6 to M8
+M8                  1.6      10.8         joins M7 to M9
+M9                  1.6      21.6         straps that are the supply pins
 M5 over each SRAM   0.12     2.4          picks up the SRAM's M4 supply bars
 =================== ======== ============ ======================================
 
 =============================================== ===========================
-Figure (r06, workload activity, TT)             Value
+Figure (r08, workload activity, TT)             Value
 =============================================== ===========================
-power                                           55.5 mW
-of which standard cells                         20.4 mW
+power                                           55.7 mW
+of which standard cells                         20.6 mW
 of which SRAMs, as their Liberty states         18.7 mW
 of which SRAMs, the specification's figures     16.4 mW
-current at 0.7 V (TT)                           79.3 mA
-current at 0.63 V (SS), if the same power       88.1 mA
-128 instances at TT                             7.11 W, 10.15 A
+current at 0.7 V (TT)                           79.6 mA
+current at 0.63 V (SS), if the same power       88.4 mA
+128 instances at TT                             7.13 W, 10.19 A
 =============================================== ===========================
 
 The current is the power over the supply. The SS figure is an upper bound for
@@ -400,18 +481,18 @@ sizing the chip's grid, not a measurement. No power was computed at SS, and
 dynamic current falls with the supply.
 
 The specification allows a static drop of 2% on each rail, 14.0 mV at
-0.7 V. The sign-off computed it at TT with the r06 power, each net fed by
+0.7 V. The sign-off computed it at TT with the r08 power, each net fed by
 ideal sources over its 7 straps.
 
 ====== ========== ============== ===============================================
 Rail   Drop (mV)  Share of 2%    Worst place (x, y in um)
 ====== ========== ============== ===============================================
-VDD    13.7       1.96%          ``u_stab.u_scale0.u_macro`` at (67.98, 90.00)
-VSS    13.3       1.90%          ``sram_clock_buffer_0`` at (73.87, 110.16)
+VDD    9.0        1.29%          ``delaybuf_4_clk`` at (73.98, 144.45)
+VSS    8.3        1.18%          ``delaybuf_4_clk`` at (73.98, 144.18)
 ====== ========== ============== ===============================================
 
-The block uses almost all of the 2% on its own. Its share assumes that every
-point of every strap sits at the ideal supply, that the current is the
+The block uses about two thirds of the 2% on its own. Its share assumes that
+every point of every strap sits at the ideal supply, that the current is the
 average of the workload at TT, and that the SRAMs draw what the estimates
 above say. A chip grid above must therefore bring its own budget for the drop
 from the bumps to the straps, on top of the block's share. Dynamic drop and
@@ -420,13 +501,22 @@ electromigration were not judged.
 Estimates and open items
 ------------------------
 
+r08 is not signed off. The sign-off command passed 27 checks, found nothing
+to judge in six (frozen, antenna, rebuilt, levels, faults and record) and
+failed the clocks check on one item in both modes: the clock pin of
+``u_out.head[520]_reg``, on a leaf buffer behind the clock gate
+``u_out.g_entry_gate[0]``, has 81.7 ps of slew at TT against a limit of
+60 ps. It is 1 of the 13,307 clock pins.
+
 These rest on estimates:
 
 * The SRAMs have a typical timing view only, which serves SS and FF with a
-  derate of 10% early and late. The worst setup path at SS
-  (+17.9 ps, ``u_unpack.from_context_reg`` to
-  ``u_stab.u_scale1.u_macro/addr_in[2]``) ends on an SRAM, so the block's
-  setup margin rests on that estimate, and the SS and FF models carry it.
+  derate of 10% early and late. The worst setup path at SS (+7.5 ps, from
+  ``u_ctrl.merge_select_reg`` to ``u_lane[17].decode_magnitude[6]_reg/D``)
+  ends on a flop, but the worst one into an SRAM has +9.7 ps (from
+  ``cturn_row_format[1]_reg`` to ``u_wbuf.u_bank3.u_macro/addr_in[0]``, our
+  own session with the hand-off SPEF), so the setup margin rests on that
+  estimate almost as much, and the SS and FF models carry it.
 * The SRAM powers are the specification's (3.5 mW for each
   ``fakeram_256x128``, 1.2 mW for each ``fakeram7_256x32``), added by the
   sign-off command to what the kit's SRAM Liberty states. Both enter the
@@ -437,21 +527,28 @@ These rest on estimates:
 
 These are thin, or were not signed off or not checked:
 
-* Hold at FF has +0.3 ps of slack (+8.3 ps at TT), from ``scan_in[1]`` to
-  ``u_cturn.held_tag[7]_reg/SI``. The zero minimum delay of the scan inputs
-  is all the margin there is, so the chip's source of ``scan_in`` must not be
-  clocked ahead of the block's mean arrival, and any change to the layout
-  must be timed again.
-* Capture (``scan_en`` 0 with ``test_mode`` 1) is not a timed mode, and the
-  resets' test bypass was listed by the sign-off command's crossings check
-  but not verified.
+* The clock slew at ``u_out.head[520]_reg/CLK`` fails, as above.
+* Setup at SS has +7.5 ps of slack and hold at FF +5.2 ps (from
+  ``u_ctrl.head_entry[23]_reg`` to ``u_cturn.groups_left[6]_reg/D``). The
+  thinnest hold at a port is +7.7 ps at FF on ``scan_in[10]`` (flat slacks of
+  our model check), so the chip's source of ``scan_in`` must not be clocked
+  ahead of the block's mean arrival, and any change to the layout must be
+  timed again.
+* The latest flop of our clock check is at 343.2 ps at SS, 6.8 ps inside the
+  specification's 350 ps.
+* Capture (``scan_en`` 0 with ``test_mode`` 1) is not a timed mode. The
+  sign-off command's crossings check listed the resets' test bypass (559
+  crossings in shift) but did not verify it.
 * The equivalence checks compare the netlists with ``scan_en`` and
   ``test_mode`` at 0 only, so ``scan_out`` is covered by the shift check
   alone.
+* The setup arcs of ``test_mode`` in the models are far from the flat
+  design's slacks, and the difference has not been traced (see Hand-off
+  views).
 * The orientation rule comes from the abstract's pins and the kit's track
   offsets, not from a placement in the compute unit.
-* The design-rule deck ran on 69 of the die's 345 windows, and 40,878
-  markers in 14 rules that the kit's own blocks also break were not judged.
+* The design-rule deck ran on 69 of the die's 345 windows, and 55,559
+  markers in 15 rules that the kit's own blocks also break were not judged.
   LVS traced the metal and vias to the cells' pins, because the kit has no
   LVS deck, and the SRAMs are black boxes. The kit has no antenna rules.
 * Insertion delay and skew on ``ring_clk`` are known only from the models'

@@ -160,8 +160,10 @@ the r06 route itself had ended with none::
 352 of the 355 name a clock net, mostly against a supply rail or a cell of the
 tree. The database holds 165 clock nets with the tree builder's
 double-spacing rules (``CTS_NDR_*``). Read back, their wires are judged by
-that rule near cell pins and rails, which the sign-off routing check (the
-technology rules) does not flag. From its third iteration the router may rip
+that rule near cell pins and rails. The sign-off routing check holds such
+nets to the technology LEF's spacing, and says so in its note ("nets with a
+non-default rule were held to the LEF's spacing, not to that rule's"), so it
+passed the same wires. From its third iteration the router may rip
 up routed nets, and it did so around these markers. In the routed database
 the scan input of ``cturn_row_scales[291]_reg`` has a single preferred access
 point, on its M2 pin shape, and the router stopped when it rerouted that

@@ -52,28 +52,37 @@ command holds the first figure to the specification's 10 cycles.
 Results
 -------
 
-Run r06 (sign-off record at commit afee092, whose RTL, bench and vectors are
-those of daa5d78) printed these totals in the bench on the RTL:
+Two sign-off runs give the totals. Run r06 (sign-off record at commit
+afee092, whose RTL, bench and vectors are those of daa5d78) and run r08
+(``make signoff`` on a fresh clone of commit 626f70d) printed these in the
+sign-off command's bench on the RTL. The r08 figures are also those that the
+sign-off report records as ``bench_sustained_interval_pct``,
+``bench_sustained_rows``, ``bench_sustained_max_gap_cycles``,
+``bench_sustained_start_ns`` and ``bench_sustained_end_ns``.
 
-=======================================  ==============
-Figure                                   r06
-=======================================  ==============
-rows in the measured section             3,035
-interval                                 100.00%
-longest gap between rows                 0 cycles
-section start and end                    2,103 ns and 4,950 ns
-first-row latency, longest               9 cycles
-first-row latency, alignments 0 to 3     9, 9, 9, 9 cycles
-rows checked against the model           3,317
-=======================================  ==============
+=======================================  ======================  ======================
+Figure, bench on the RTL                 r06                     r08
+=======================================  ======================  ======================
+rows in the measured section             3,035                   3,035
+interval                                 100.00%                 100.00%
+longest gap between rows                 0 cycles                0 cycles
+section start and end                    2,103 ns and 4,950 ns   2,103 ns and 4,950 ns
+first-row latency, longest               9 cycles                9 cycles
+first-row latency, alignments 0 to 3     9, 9, 9, 9 cycles       9, 9, 9, 9 cycles
+rows checked against the model           3,317                   3,317
+=======================================  ======================  ======================
+
+The workload vectors are the same in both runs. The r08 RTL differs from
+r06's in the register ring, which waits for the core before it copies a
+counter snapshot, and that does not touch the operand path.
 
 The bench of r06 printed no figures for each fragment. We added that print
-(one ``FRAGMENT`` line for each fragment of segment 2) and ran the
-``workload`` run on the RTL with the sign-off command's bench (``--only
-lock,design,bench,mutants,coverage``) on the working tree on top of 8060a24.
-The RTL and the workload vectors are unchanged since daa5d78, and that run
-printed the same totals as r06. Its lines give the table below. The entry is
-the descriptor's line in ``workload.desc.hex``, cycles count from the
+(one ``FRAGMENT`` line for each fragment of segment 2) and first ran it on the
+RTL on the working tree on top of 8060a24, with the sign-off command's bench
+(``--only lock,design,bench,mutants,coverage``). Commit 626f70d carries the
+print, so r08 printed the lines in its own bench on the RTL, and they match
+those of the earlier run entry for entry. They give the table below. The
+entry is the descriptor's line in ``workload.desc.hex``, cycles count from the
 fragment's first row to its last, both included, and the longest gap counts
 the empty cycles before the fragment's first row and between its rows.
 Transposed fragments start on a line, because the two low bits of
@@ -131,19 +140,23 @@ lost at a format change, an orientation change or either tile switch
 RTL and netlists
 ----------------
 
-The totals come from both the RTL and the netlists. In r06 the sign-off
-command's bench ran ``workload`` on the RTL, and its gate simulation ran it on
-the synthesized netlist and on the final netlist exported from the routed
-layout, each from three random starts and from all ones. All eight gate-level
-runs printed the same figures as the RTL (100.00%, 3,035 rows, longest gap 0,
-latency 9 at every alignment) and passed. The gate simulation takes cells with
-no delay, so these figures count cycles of the logic and say nothing about
-timing, which static timing analysis covers at 937.5 ps.
+The totals above come from the RTL. The netlists were run by the sign-off
+command's gate simulation, which ran ``workload`` on the synthesized netlist
+and on the final netlist exported from the routed layout, each from three
+random starts and from all ones.
 
-The table for each fragment comes from the RTL alone, in our run on top of
-8060a24, because the netlists have not been simulated with the new print.
-The netlists gave a longest gap of 0 over the whole section, however, so
-every fragment ran at one row a cycle on them as well.
+* In r06 all eight gate-level runs printed the same totals as the RTL
+  (100.00%, 3,035 rows, longest gap 0, latency 9 at every alignment) and
+  passed. That bench had no ``FRAGMENT`` print.
+* In r08 all eight gate-level runs printed the same totals as the r08 RTL and
+  the same 39 ``FRAGMENT`` lines, so the table for each fragment holds for the
+  synthesized and the final netlist of r08 as well, and all eight passed.
+
+The gate simulation takes cells with no delay, so these figures count cycles
+of the logic and say nothing about timing, which static timing analysis
+covers at 937.5 ps. The sign-off report records figures from the bench on the
+RTL only. The gate-level figures were read from the logs of its gate
+simulation.
 
 What the run does not show
 --------------------------
