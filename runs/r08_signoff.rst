@@ -17,7 +17,15 @@ clock pin of 13,307 had 81.7 ps of slew at TT against 60 ps::
 
 Every own check passed: scan shift through the 16 chains, clock insertion and
 skew at SS, TT and FF in both modes, utilization, the Vt mix, the model check
-and the loop report.
+and the loop report. On the same layout, ``make checks-bad loop-report-bad``
+then showed each of them failing on its bad input::
+
+    check-scan-shift-bad: the check failed on the bad input, as it must
+    check-clocks-bad: the check failed on the bad input, as it must
+    check-utilization-bad: the check failed on the bad input, as it must
+    check-vt-bad: the check failed on the bad input, as it must
+    check-models-bad: the check failed on the bad input, as it must
+    loop-report-bad: the report failed on the multicycle path, as it must
 
 Cause of the slew miss
 ----------------------
