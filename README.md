@@ -37,12 +37,11 @@ core, the rows' rectangle; the die adds a 2.16 um margin on every side.
 | port registers within 5% of the period of the mean arrival | 26.6 ps at most | r08, 626f70d |
 | SLVT at most 25% of cells | 3.8% | r08, 626f70d |
 | outline 1.5:1 at 54%, fixed at freeze | core 144.99 x 217.35 um (1.499:1), die 149.31 x 221.67 um (33097.5 um2); 51.81% after routing | r08, 626f70d |
-| pins: operand east, fill and descriptor west, ring south, clock southwest | held by make check-floorplan in CI | r08, 626f70d |
+| pins: operand east, fill and descriptor west, ring south, clock southwest | held by make check-floorplan on the stitched placement | make ci, e3e481f |
 | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; M8 and M9 carry only the grid (sign-off routing check) | r08, 626f70d |
 | static IR drop 2% per rail | 1.29% on VDD, 1.18% on VSS (estimate: SRAM power from the specification) | r08, 626f70d |
 | DRC and LVS | 0 judged DRC markers on 69 of the 345 windows of 10 um; the stock classes are not judged; LVS passes; 0 router violations | r08, 626f70d |
 | GDS, LEF, netlist, SS and FF timing models | written by make handoff; models within 10.1 ps of flat timing (own check, 12 ps allowed) | r08, 626f70d |
-verdict: FAIL ; cells 58767 cell area 9831.4 power 55.7
 
 ## Status
 
