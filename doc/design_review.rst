@@ -182,7 +182,8 @@ section Verification and the records in runs/.
      - medium
      - The ECO stage drops the double-spacing rule before its route, since it
        routes no clock net.
-     - r07 (the stop reproduced and its markers read), r08 (ECO route)
+     - r07 (the stop reproduced and its markers read, four buffers routed on
+       the r06 route), r09 (one buffer routed on the final route)
    * - 18
      - r06's verdict came from a separate recording run on a layout that a
        restarted ``make signoff`` had made, and the final stage changed after

@@ -1,0 +1,57 @@
+Second run from a fresh clone (r09), stopped by the end of the session
+======================================================================
+
+r09 is one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit
+e3e481f, with ``build/`` linked to an empty folder, on 8 threads. It differs
+from r08 only in the clock tree stage, whose leaf nets are cut into pieces of
+at most 40 um (runs/r08_signoff.rst). It started at 02:12 UTC. This record was
+written while the run was still in its last stages, so it gives what the run
+had reached; the sign-off command's verdict on this layout was not known when
+the record was committed.
+
+Clock tree
+----------
+
+The leaf that failed in r08 is now cut into two pieces, the lone flop on one
+of them::
+
+    cts: leaf clkbuf_leaf_16_u_out.g_entry_gate\[0\].u_gate.gated_clk spans 159.0 um, cut into 2
+
+The stage's report is otherwise as in r08 (insertion at SS from 318.4 to
+363.1 ps with derates, against 317.9 to 363.1 ps).
+
+Buffered ECO route on the routed database
+-----------------------------------------
+
+After routing (4,555 s), extraction gave -47.5 ps of setup at SS and -1.8 ps
+of hold at FF. The ECO swapped 232 cells, which left one hold endpoint under
+its 5 ps margin, and repair added one hold buffer. Its two nets were routed on
+the full routed block, with the clock nets' spacing rule dropped, in one pass
+of 8.6 minutes and with no marker::
+
+    eco: 232 threshold swaps
+    eco: 1 cells added, 0 resized, 0 moved, 0 removed, 2 nets to route
+    eco: double-spacing rule dropped from 167 routed nets
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 01:02:20, elapsed time = 00:08:34, memory = 25254.70 (MB), peak = 27815.64 (MB)
+    eco: detailed route left 0 violations
+
+This is the buffered ECO route on a final routed database that r08 did not
+need. With the flow's own extracted timing after the ECO:
+
+=========================== ================= =================
+Flow's extracted timing      before the ECO    after the ECO
+=========================== ================= =================
+setup SS                     -47.5 ps          +6.4 ps
+hold SS                      +3.6 ps           +15.3 ps
+hold FF                      -1.8 ps           +5.2 ps
+=========================== ================= =================
+
+What was not reached
+--------------------
+
+The final stage, the hand-off views, the sign-off command and our own checks
+were still to run or running when the session's time for this work ended, so
+the slew figure of the mended leaf and the verdict of r09 are not known here.
+The run must be repeated from a fresh clone of the head, and the release run
+follows it.

@@ -51,9 +51,11 @@ one of our own checks. It failed the `clocks` check on a single clock pin:
 `u_out.head[520]_reg/CLK` saw 81.7 ps of slew at TT against 60 ps. The clock
 tree stage had cut a 159 um leaf net into pieces of equal sink count and left
 that flop 105 um from its buffer. Commit e3e481f cuts leaf nets into pieces of
-at most 40 um instead. Its own run from a fresh clone (r09) was started and
-had not finished when this version was committed, so `signoff/pending` lists
-the slew item with its figure, and release 1.0 has not been made.
+at most 40 um instead. Its own run from a fresh clone (r09) cut that leaf in
+two and routed a one-buffer ECO on the routed block, but its sign-off stages
+had not finished when this version was committed (runs/r09_signoff.rst). So
+`signoff/pending` still lists the slew item with its figure, and release 1.0
+has not been made.
 
 Closed since r06 (runs/r07_closure_trials.rst, runs/r08_signoff.rst):
 
@@ -63,7 +65,8 @@ Closed since r06 (runs/r07_closure_trials.rst, runs/r08_signoff.rst):
   hold at FF rose from +0.3 to +5.2 ps.
 * M7 and M8 straps at 10.8 um took the static drop from 1.96% to 1.29% of VDD.
 * The ECO route drops the clock nets' spacing rule, so a buffered ECO routes
-  (four hold buffers on the r06 route, 7.7 minutes, no marker).
+  (four hold buffers on the r06 route in r07, one on the r09 route, each in a
+  single pass of under 9 minutes with no marker).
 * A core reset during a counter snapshot now gives the value the interface
   note states (bench case `snapshot_reset`).
 
