@@ -52,10 +52,11 @@ one of our own checks. It failed the `clocks` check on a single clock pin:
 tree stage had cut a 159 um leaf net into pieces of equal sink count and left
 that flop 105 um from its buffer. Commit e3e481f cuts leaf nets into pieces of
 at most 40 um instead. Its own run from a fresh clone (r09) cut that leaf in
-two and routed a one-buffer ECO on the routed block, but its sign-off stages
-had not finished when this version was committed (runs/r09_signoff.rst). So
-`signoff/pending` still lists the slew item with its figure, and release 1.0
-has not been made.
+two, routed a one-buffer ECO on the routed block, and passed the sign-off
+`clocks` check and every other check that had finished when this version was
+committed (runs/r09_signoff.rst). The rest of its sign-off checks and our own
+checks had not finished, so r09 has no verdict and release 1.0 has not been
+made. The pending list is empty, since no check fails on the head's layout.
 
 Closed since r06 (runs/r07_closure_trials.rst, runs/r08_signoff.rst):
 
@@ -72,7 +73,7 @@ Closed since r06 (runs/r07_closure_trials.rst, runs/r08_signoff.rst):
 
 Open or thin:
 
-* The clock-pin slew item above, on `signoff/pending`.
+* A complete run from a fresh clone of the head, and the release run after it.
 * Clock insertion at SS reaches 343.2 ps against 350 ps, setup at SS has
   +7.5 ps and hold at FF +5.2 ps.
 * The SRAM timing views are typical only and the macro powers are the
