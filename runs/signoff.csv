@@ -21,16 +21,16 @@ nantahala_dql,bench_sustained_rows,3035
 nantahala_dql,bench_sustained_start_ns,2103
 nantahala_dql,bench_tile_switch_idle_cycles,0
 nantahala_dql,bench_untransposed_to_transposed_idle_cycles,0
-nantahala_dql,cell_area_um2,9831.35
+nantahala_dql,cell_area_um2,9841.11
 nantahala_dql,core_area_um2,31513.6
 nantahala_dql,die_area_um2,33097.5
 nantahala_dql,excepted_endpoints,1448
 nantahala_dql,exceptions,11
-nantahala_dql,hold_slack_ns,0.005234
+nantahala_dql,hold_slack_ns,0.005223
 nantahala_dql,max_delays_ns,10.9375
 nantahala_dql,period_ns,0.9375
-nantahala_dql,power_mw,55.7116
-nantahala_dql,setup_slack_ns,0.007528
+nantahala_dql,power_mw,55.6889
+nantahala_dql,setup_slack_ns,0.006405
 nantahala_dql,synth_cells,50877
 nantahala_dql,timed_endpoints,69117
-nantahala_dql,wire_length_um,456430
+nantahala_dql,wire_length_um,456316

@@ -45,18 +45,17 @@ core, the rows' rectangle; the die adds a 2.16 um margin on every side.
 
 ## Status
 
-The block is not signed off yet. Run r08, one `make signoff` from a fresh
+The block is not declared signed off yet. Run r08, one `make signoff` from a fresh
 clone of commit 626f70d, passed 27 of the sign-off command's checks and every
 one of our own checks. It failed the `clocks` check on a single clock pin:
 `u_out.head[520]_reg/CLK` saw 81.7 ps of slew at TT against 60 ps. The clock
 tree stage had cut a 159 um leaf net into pieces of equal sink count and left
 that flop 105 um from its buffer. Commit e3e481f cuts leaf nets into pieces of
 at most 40 um instead. Its own run from a fresh clone (r09) cut that leaf in
-two, routed a one-buffer ECO on the routed block, and passed the sign-off
-`clocks` check and every other check that had finished when this version was
-committed (runs/r09_signoff.rst). The rest of its sign-off checks and our own
-checks had not finished, so r09 has no verdict and release 1.0 has not been
-made. The pending list is empty, since no check fails on the head's layout.
+two, routed a one-buffer ECO on the routed block, and the sign-off command
+gave SIGNOFF PASS on its layout (28 checks pass, runs/r09_signoff.rst). Our own
+checks on that layout had not finished when this version was committed, so
+the block is not yet declared signed off and release 1.0 has not been made.
 
 Closed since r06 (runs/r07_closure_trials.rst, runs/r08_signoff.rst):
 
