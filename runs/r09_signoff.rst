@@ -1,5 +1,5 @@
 Second run from a fresh clone (r09)
-==================================
+===================================
 
 r09 is one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit
 e3e481f, with ``build/`` linked to an empty folder, on 8 threads. It differs
