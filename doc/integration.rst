@@ -5,15 +5,14 @@ Nantahala-DQL is the dequantizing weight-fragment loader of the matrix unit,
 built as one flat ASAP7 hard macro. The chip carries 128 instances, two in
 each of the 64 compute units. The core runs on ``clk`` at 937.5 ps and the
 register ring on ``ring_clk`` at 5 ns, and the two clocks are asynchronous.
-Measured figures come from run r08, ``make signoff`` on a fresh clone of
-commit 626f70d. The sign-off command failed r08 on the slew of one clock pin
-(see Estimates and open items), so this layout is not signed off. Limits are
-the specification's (Nantahala-DQL plan, Nantahala-DQL interface).
+Measured figures come from run r09, ``make signoff`` on a fresh clone of
+commit e3e481f, and this layout passed sign-off in r09. Limits are the
+specification's (Nantahala-DQL plan, Nantahala-DQL interface).
 
 Outline
 -------
 
-Outline of the r08 layout, from the sign-off command's figures and the final
+Outline of the r09 layout, from the sign-off command's figures and the final
 DEF:
 
 ======================== =====================================================
@@ -41,7 +40,7 @@ from the block's origin. Within each group they follow the order of the port
 list below, buses from bit 0, from south to north on the west and east edges
 and from west to east on the south edge. Spans are measured from the die's
 southwest corner (y on the west and east edges, x on the south edge), from
-the r08 abstract.
+the r09 abstract.
 
 ================ ==================================================== ===== ====== ====== ==================
 Interface        Ports in order along the edge                        Pins  Side   Layers Span (um)
@@ -76,7 +75,7 @@ Orientation
 The neighbours expect the operand port on the east (abutting the matrix
 unit), the fill and descriptor ports on the west, the ring, resets and test
 pins on the south and ``clk`` at the southwest corner. We checked each
-orientation of the r08 abstract against these sides and against the kit's
+orientation of the r09 abstract against these sides and against the kit's
 track grid (M4 and M6 across the west and east edges, M5 and M7 across the
 south edge, offsets and pitches as in the layout).
 
@@ -117,28 +116,28 @@ insertion delay is the mean arrival at the port registers given below, so
 that those registers are balanced with the neighbours' registers. Every input,
 ``clk`` included, was timed with a ``BUFx2_ASAP7_75t_L`` driving it.
 
-Insertion delay of ``clk`` from the pin to the 13,191 flops in r08, at
+Insertion delay of ``clk`` from the pin to the 13,191 flops in r09, at
 nominal delays on the routed and extracted layout (our clock check,
 ``make check-clocks``, the same in both modes). The specification allows
-350 ps of insertion and 80 ps of skew, and the latest flop at SS is 6.8 ps
+350 ps of insertion and 80 ps of skew, and the latest flop at SS is 6.1 ps
 inside the first.
 
 ====== ========== =========== ========== ========== ==================
 Corner Min (ps)   Mean (ps)   Max (ps)   Skew (ps)  SRAM clock pins
                                                     (ps)
 ====== ========== =========== ========== ========== ==================
-SS     291.0      315.8       343.2      52.2       298.9 to 325.7
-TT     222.5      245.0       270.3      47.9       243.6 to 253.4
-FF     185.6      208.2       233.2      47.6       209.2 to 217.5
+SS     291.2      316.7       343.9      52.7       299.5 to 333.2
+TT     224.0      246.0       268.5      44.5       244.3 to 260.5
+FF     187.3      209.3       230.2      42.9       213.1 to 221.5
 ====== ========== =========== ========== ========== ==================
 
 The port budgets count from the mean clock arrival at the registers on port
 paths, so these are the arrivals that the neighbours must match. In the
-table below, the first three columns are the r08 sign-off command's clocks
+table below, the first three columns are the r09 sign-off command's clocks
 check (944 registers on ``clk`` port paths, 32 on ``ring_clk``), which allows
 46.9 ps on ``clk`` (5% of the period) and 250 ps on ``ring_clk`` between any
 of them and the mean. The last column is our own measurement of the 523
-registers behind the operand outputs, at nominal delays on the r08 layout
+registers behind the operand outputs, at nominal delays on the r09 layout
 with the hand-off SPEF.
 
 ====== ================== ================== ================== =======================
@@ -146,9 +145,9 @@ Corner ``clk`` mean at    farthest from the  ``ring_clk`` mean  operand output
        port registers     mean               at port registers  registers, min / mean
        (ps)               (ps)               (ps)               / max (ps)
 ====== ================== ================== ================== =======================
-SS     306.8              21.6               129.8              294.4 / 306.4 / 326.5
-TT     238.8              19.4               98.0               225.6 / 237.2 / 256.1
-FF     203.3              18.9               81.2               189.2 / 200.8 / 220.4
+SS     307.7              22.9               130.0              294.1 / 304.6 / 324.6
+TT     239.8              19.8               98.1               226.1 / 235.4 / 251.5
+FF     204.3              19.4               81.3               189.6 / 198.9 / 213.0
 ====== ================== ================== ================== =======================
 
 For the abutted matrix unit, the registers that capture ``op_data``,
@@ -157,10 +156,11 @@ For the abutted matrix unit, the registers that capture ``op_data``,
 registers. A difference between the two clocks comes out of the operand
 port's outside budget for setup, or out of its zero minimum delay for hold.
 The operand output registers' own mean matches the mean over all port
-registers within 2.5 ps. Their earliest, ``u_out.head[311]_reg``, is also
-the port register farthest from the mean in the sign-off check at every
-corner, but the two measurements place it differently (285.2 ps in the
-sign-off check at SS, 294.4 ps in ours), and we have not reconciled them.
+registers within 5.4 ps. Their earliest (``u_out.head[127]_reg`` at SS,
+``u_out.head[311]_reg`` at TT and FF) is also the port register farthest from
+the mean in the sign-off check at the same corner, but the two measurements
+place it differently (284.8 ps in the sign-off check at SS, 294.1 ps in ours),
+and we have not reconciled them.
 
 Port budgets
 ------------
@@ -171,9 +171,9 @@ the clock pin. An input's data may arrive at the pin at most that long after
 the mean arrival, and an output's data must be at the pin in time for that
 much delay outside. Every minimum delay is 0, so the neighbours meet their own
 hold with their own wire and logic. The delivered SDC files carry the budgets
-as numbers. In r08, ``u_cturn.u_array.gen_row[4].gen_bank[1].entry[49]_reg/CLK``
+as numbers. In r09, ``u_cturn.walk_lanes[2]_reg/CLK``
 stands in them for the mean arrival of ``clk`` and
-``u_ring.ring_rows[14]_reg/CLK`` for that of ``ring_clk``.
+``u_ring.ring_stalls[18]_reg/CLK`` for that of ``ring_clk``.
 
 ==================== ============ =============== ============== =============
 Interface            Clock        Outside, max    Setup          Inside the
@@ -234,11 +234,11 @@ Hand-off views
 
 The kit has a single set of extraction rules, so the three SPEF files hold
 the same parasitics, as the sign-off command's own extraction does
-(76.51 pF of wire at each corner in r08). The func SDC holds
+(76.44 pF of wire at each corner in r09). The func SDC holds
 ``scan_en`` and ``test_mode`` at 0 by case analysis. The shift SDC holds
 ``test_mode`` at 1 and times ``scan_en`` as an input (see Scan). There is no
 typical model and no shift-mode model. The figures below are read from the
-r08 views.
+r09 views.
 
 The models are written by the timer from the routed layout and then
 corrected, because the timer's model leaves out some of what the flat design
@@ -267,7 +267,7 @@ The arcs are referenced to the clock pin, so the insertion delay appears in
 them. Because the clock reaches the port registers well after the pin, the
 hold checks are large and some setup checks are negative. A chip tree
 that balances the block as a sink, as above, meets them with the zero
-minimum delays of the budgets. Worst of each interface in the r08 models,
+minimum delays of the budgets. Worst of each interface in the r09 models,
 with the clock-to-output delays at 2.88 fF (the latest arc at SS, the
 earliest copy at FF):
 
@@ -276,13 +276,13 @@ Interface     Setup SS     Hold SS     Clock to out   Setup FF     Hold FF     C
               (ps)         (ps)        SS, late max   (ps)         (ps)        FF, early min
                                        (ps)                                    (ps)
 ============= ============ =========== ============== ============ =========== ==============
-fill          1.7          197.9       566.8          -37.7        157.2       264.1
-descriptor    143.2        230.7       613.2          39.1         167.1       253.6
-operand       131.0        256.2       697.3          53.4         174.0       219.9
-register ring 239.1        51.5        302.1          115.5        43.6        129.1
-scan          31.6         241.0       614.8          -1.0         163.0       134.9
-resets        -52.5        315.5       --             -44.1        211.0       --
-``scan_en``,  489.5        184.5       --             250.2        119.2       --
+fill          -0.9         195.7       578.1          -38.7        155.8       265.6
+descriptor    144.8        231.3       617.4          39.7         167.6       255.2
+operand       143.4        250.5       699.1          59.4         169.8       220.4
+register ring 239.4        51.4        300.8          115.6        43.5        129.1
+scan          31.4         238.9       613.0          -1.2         166.5       134.9
+resets        -52.4        317.3       --             -44.0        213.0       --
+``scan_en``,  478.8        184.1       --             258.4        118.5       --
 ``test_mode``
 ============= ============ =========== ============== ============ =========== ==============
 
@@ -290,8 +290,8 @@ resets        -52.5        315.5       --             -44.1        211.0       -
 Clock pin      Tree path SS,       Pin cap SS   Tree path FF,       Pin cap FF
                min to max (ps)     (fF)         min to max (ps)     (fF)
 ============== =================== ============ =================== ============
-``clk``        255.1 to 342.4      5.02         167.3 to 236.4      5.76
-``ring_clk``   88.7 to 108.7       9.84         62.1 to 69.9        10.83
+``clk``        254.6 to 343.0      5.02         168.9 to 232.3      5.76
+``ring_clk``   88.7 to 108.8       9.85         62.1 to 70.0        10.84
 ============== =================== ============ =================== ============
 
 The models' tree paths are the timer's own and do not equal the nominal
@@ -301,7 +301,7 @@ Our model check (``make check-models``) puts the LEF into a one-instance top,
 times the SS and FF models alone with the port budgets, the drivers, the
 loads and the derates of the functional constraints, and compares the setup
 and hold slack of every port with the flat slack of the final layout and the
-hand-off SPEF. The two must agree within 12 ps. In r08 it compared 3,072 port
+hand-off SPEF. The two must agree within 12 ps. In r09 it compared 3,072 port
 slacks and passed:
 
 ============ ================= ===================
@@ -311,16 +311,16 @@ check        difference (ps)
 SS setup     10.1              ``ring_out_data[1]``
 SS hold      7.0               ``scan_in[15]``
 FF setup     3.8               ``op_valid``
-FF hold      -2.3              ``op_valid``
+FF hold      2.7               ``op_ready``
 ============ ================= ===================
 
 The check prints the slacks of ``scan_en`` and ``test_mode`` without
 comparing them, since func holds both by case analysis and their arcs come
-from a session without derates. In r08 the model is 15 to 29 ps more optimistic on six of their
+from a session without derates. In r09 the model is 15 to 29 ps more optimistic on six of their
 eight slacks, about what the derate that these arcs leave out costs on the
 other inputs. The setup of ``test_mode`` is far apart: the model gives
--109.7 ps at SS and +31.1 ps at FF, the flat design -1,913.0 ps and
--1,865.1 ps. We have not traced that difference.
+-109.8 ps at SS and +30.0 ps at FF, the flat design -1,912.0 ps and
+-1,864.9 ps. We have not traced that difference.
 
 Resets
 ------
@@ -362,7 +362,7 @@ A core reset may also start while a counter snapshot (a write to ``SNAP``)
 is in flight. The ring then copies zero into ``ROWS`` and ``STALLS`` if the reset starts
 within the window that Nantahala-DQL interface, section Resets, gives, and
 either zero or the counts from before the reset if it starts later. That
-section also gives what each reset alone does. In r08 the bench case
+section also gives what each reset alone does. In r09 the bench case
 ``snapshot_reset`` passed on the RTL and, in the sign-off command's gate
 simulation, on the synthesized and final netlists.
 
@@ -391,8 +391,8 @@ Every flop but the four of the two reset synchronizers is a scan flop, so
 13,303 of 13,307 are on a chain. No chain crosses a clock domain and none
 needs a lockup latch. The flops are ordered by the clock gate that drives
 them and by placement within each gate's group, then cut into chains, so the
-16 chains of r08 cross only 73 clock drivers in all (13,189 ``clk`` flops
-under 74 drivers, 114 ``ring_clk`` flops under 2). Chains of r08:
+16 chains of r09 cross only 73 clock drivers in all (13,189 ``clk`` flops
+under 74 drivers, 114 ``ring_clk`` flops under 2). Chains of r09:
 
 =============== ============ =============== ============================
 Chains          Clock        Flops each      Data at ``scan_out``
@@ -426,10 +426,10 @@ timer's clock at every clock gate, and only the ungated flops would be timed
 in shift. A load takes as many shifts as the longest chain (8.8 us at
 100 MHz).
 
-On the r08 netlist our shift check (``make check-scan-shift``) passed a
+On the r09 netlist our shift check (``make check-scan-shift``) passed a
 pattern through each of the 16 chains (1,008 shifts) in a zero-delay
 simulation with the kit's cell models. The sign-off command timed the shift
-mode at SS, TT and FF. Its worst shift setup is +4,100.1 ps at SS, from
+mode at SS, TT and FF. Its worst shift setup is +4,092.4 ps at SS, from
 ``scan_en`` to ``u_ring.u_snap_copy_gate.u_icg/SE``, and hold in shift is
 the same as in func.
 
@@ -437,7 +437,7 @@ Power
 -----
 
 The supply pins are the M9 straps of the block's grid, running north to
-south over the core (r08 abstract).
+south over the core (r09 abstract).
 
 ===== ====== ====== ============ =============================== ================
 Net   Layer  Straps Width (um)   Left edges, x (um)              y (um)
@@ -465,15 +465,15 @@ M5 over each SRAM   0.12     2.4          picks up the SRAM's M4 supply bars
 =================== ======== ============ ======================================
 
 =============================================== ===========================
-Figure (r08, workload activity, TT)             Value
+Figure (r09, workload activity, TT)             Value
 =============================================== ===========================
 power                                           55.7 mW
-of which standard cells                         20.6 mW
+of which standard cells                         20.5 mW
 of which SRAMs, as their Liberty states         18.7 mW
 of which SRAMs, the specification's figures     16.4 mW
 current at 0.7 V (TT)                           79.6 mA
 current at 0.63 V (SS), if the same power       88.4 mA
-128 instances at TT                             7.13 W, 10.19 A
+128 instances at TT                             7.13 W, 10.18 A
 =============================================== ===========================
 
 The current is the power over the supply. The SS figure is an upper bound for
@@ -481,14 +481,14 @@ sizing the chip's grid, not a measurement. No power was computed at SS, and
 dynamic current falls with the supply.
 
 The specification allows a static drop of 2% on each rail, 14.0 mV at
-0.7 V. The sign-off computed it at TT with the r08 power, each net fed by
+0.7 V. The sign-off computed it at TT with the r09 power, each net fed by
 ideal sources over its 7 straps.
 
 ====== ========== ============== ===============================================
 Rail   Drop (mV)  Share of 2%    Worst place (x, y in um)
 ====== ========== ============== ===============================================
-VDD    9.0        1.29%          ``delaybuf_4_clk`` at (73.98, 144.45)
-VSS    8.3        1.18%          ``delaybuf_4_clk`` at (73.98, 144.18)
+VDD    8.7        1.25%          ``delaybuf_4_clk`` at (73.98, 144.45)
+VSS    8.0        1.14%          ``delaybuf_4_clk`` at (73.98, 144.18)
 ====== ========== ============== ===============================================
 
 The block uses about two thirds of the 2% on its own. Its share assumes that
@@ -501,22 +501,28 @@ electromigration were not judged.
 Estimates and open items
 ------------------------
 
-r08 is not signed off. The sign-off command passed 27 checks, found nothing
-to judge in six (frozen, antenna, rebuilt, levels, faults and record) and
-failed the clocks check on one item in both modes: the clock pin of
-``u_out.head[520]_reg``, on a leaf buffer behind the clock gate
-``u_out.g_entry_gate[0]``, has 81.7 ps of slew at TT against a limit of
-60 ps. It is 1 of the 13,307 clock pins.
+The layout passed sign-off in r09. The sign-off command passed 28 checks and
+found nothing to judge in six (frozen, antenna, rebuilt, levels, faults and
+record).
+
+The only failure of r08 is fixed. There the clock pin of
+``u_out.head[520]_reg``, behind the clock gate ``u_out.g_entry_gate[0]``, had
+81.7 ps of slew at TT against a limit of 60 ps. The clock tree of r08 cut
+each long leaf net into pieces of equal sink count, which left this lone far
+sink on a piece 126 um long. Since commit e3e481f the leaf nets are cut into
+pieces of at most 40 um, and in r09 the worst clock-pin slew at TT is
+45.6 ps (``u_out.slot0[428]_reg/CLK``).
 
 These rest on estimates:
 
 * The SRAMs have a typical timing view only, which serves SS and FF with a
-  derate of 10% early and late. The worst setup path at SS (+7.5 ps, from
-  ``u_ctrl.merge_select_reg`` to ``u_lane[17].decode_magnitude[6]_reg/D``)
-  ends on a flop, but the worst one into an SRAM has +9.7 ps (from
+  derate of 10% early and late. The worst setup path at SS (+6.4 ps, from
+  ``u_cturn.read_index[3]_reg`` to ``cturn_row_codes[178]_reg/D``) ends on a
+  flop. The worst one into an SRAM has +23.7 ps (from
   ``cturn_row_format[1]_reg`` to ``u_wbuf.u_bank3.u_macro/addr_in[0]``, our
-  own session with the hand-off SPEF), so the setup margin rests on that
-  estimate almost as much, and the SS and FF models carry it.
+  own session with the hand-off SPEF), so the SRAM paths keep 17.3 ps more
+  than the worst path, but their margin still rests on that estimate, and the
+  SS and FF models carry it.
 * The SRAM powers are the specification's (3.5 mW for each
   ``fakeram_256x128``, 1.2 mW for each ``fakeram7_256x32``), added by the
   sign-off command to what the kit's SRAM Liberty states. Both enter the
@@ -527,14 +533,14 @@ These rest on estimates:
 
 These are thin, or were not signed off or not checked:
 
-* The clock slew at ``u_out.head[520]_reg/CLK`` fails, as above.
-* Setup at SS has +7.5 ps of slack and hold at FF +5.2 ps (from
-  ``u_ctrl.head_entry[23]_reg`` to ``u_cturn.groups_left[6]_reg/D``). The
-  thinnest hold at a port is +7.7 ps at FF on ``scan_in[10]`` (flat slacks of
+* Setup at SS has +6.4 ps of slack and hold at FF +5.2 ps (from
+  ``u_unpack.g_list[3].tag_above[4]_reg`` to
+  ``u_unpack.g_list[1].tag_above[4]_reg/D``). The thinnest hold at a port is
+  +5.9 ps at FF on ``scan_in[12]`` (flat slacks of
   our model check), so the chip's source of ``scan_in`` must not be clocked
   ahead of the block's mean arrival, and any change to the layout must be
   timed again.
-* The latest flop of our clock check is at 343.2 ps at SS, 6.8 ps inside the
+* The latest flop of our clock check is at 343.9 ps at SS, 6.1 ps inside the
   specification's 350 ps.
 * Capture (``scan_en`` 0 with ``test_mode`` 1) is not a timed mode. The
   sign-off command's crossings check listed the resets' test bypass (559
@@ -547,7 +553,7 @@ These are thin, or were not signed off or not checked:
   views).
 * The orientation rule comes from the abstract's pins and the kit's track
   offsets, not from a placement in the compute unit.
-* The design-rule deck ran on 69 of the die's 345 windows, and 55,559
+* The design-rule deck ran on 69 of the die's 345 windows, and 55,694
   markers in 15 rules that the kit's own blocks also break were not judged.
   LVS traced the metal and vias to the cells' pins, because the kit has no
   LVS deck, and the SRAMs are black boxes. The kit has no antenna rules.

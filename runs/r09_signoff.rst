@@ -5,7 +5,7 @@ r09 is one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit
 e3e481f, with ``build/`` linked to an empty folder, on 8 threads. It differs
 from r08 only in the clock tree stage, whose leaf nets are cut into pieces of
 at most 40 um (runs/r08_signoff.rst). It started at 02:12 UTC. This record was
-written while the run's own checks were still running.
+completed after the run ended.
 
 Clock tree
 ----------
@@ -130,7 +130,15 @@ passed, 6 with nothing to judge) while our own checks were starting::
 What was not reached
 --------------------
 
-Our own checks (scan shift, clocks, utilization, Vt mix, models, loop report)
-and the release run had not finished when this record was committed, so r09
-is not yet a complete sign-off. The figures it recorded are in
-``runs/signoff.csv``.
+Our own checks then passed on the same layout, and ``make signoff`` ended
+with ``make signoff exit 0 after 8700 s``::
+
+    check_scan_shift: every chain of build/flow/6_final.v shifts as build/flow/3_scan_chains.txt states
+    check-clocks: insertion delay and skew of clk within limits in SS_func SS_shift FF_func FF_shift TT_func TT_shift
+    check_utilization: 51.84% within the band of 50 to 56%
+    check_vt: SLVT share 3.9% within the limit of 25%
+    check_models: 3072 port slacks compared, largest difference 10.1 ps, tolerance 12 ps
+
+The worst clock-pin slew at TT is 45.6 ps (0 of 13,307 pins over 60 ps). The
+figures r09 recorded are in ``runs/signoff.csv``. The release run
+(``signoff run --release``) was not run on this layout in this session.

@@ -53,15 +53,15 @@ Results
 -------
 
 Two sign-off runs give the totals. Run r06 (sign-off record at commit
-afee092, whose RTL, bench and vectors are those of daa5d78) and run r08
-(``make signoff`` on a fresh clone of commit 626f70d) printed these in the
-sign-off command's bench on the RTL. The r08 figures are also those that the
+afee092, whose RTL, bench and vectors are those of daa5d78) and run r09
+(``make signoff`` on a fresh clone of commit e3e481f) printed these in the
+sign-off command's bench on the RTL. The r09 figures are also those that the
 sign-off report records as ``bench_sustained_interval_pct``,
 ``bench_sustained_rows``, ``bench_sustained_max_gap_cycles``,
 ``bench_sustained_start_ns`` and ``bench_sustained_end_ns``.
 
 =======================================  ======================  ======================
-Figure, bench on the RTL                 r06                     r08
+Figure, bench on the RTL                 r06                     r09
 =======================================  ======================  ======================
 rows in the measured section             3,035                   3,035
 interval                                 100.00%                 100.00%
@@ -72,16 +72,17 @@ first-row latency, alignments 0 to 3     9, 9, 9, 9 cycles       9, 9, 9, 9 cycl
 rows checked against the model           3,317                   3,317
 =======================================  ======================  ======================
 
-The workload vectors are the same in both runs. The r08 RTL differs from
+The workload vectors are the same in both runs. The r09 RTL differs from
 r06's in the register ring, which waits for the core before it copies a
-counter snapshot, and that does not touch the operand path.
+counter snapshot, and that does not touch the operand path. Run r08 (commit
+626f70d) had the RTL, bench and vectors of r09 and printed the same figures.
 
 The bench of r06 printed no figures for each fragment. We added that print
 (one ``FRAGMENT`` line for each fragment of segment 2) and first ran it on the
 RTL on the working tree on top of 8060a24, with the sign-off command's bench
 (``--only lock,design,bench,mutants,coverage``). Commit 626f70d carries the
-print, so r08 printed the lines in its own bench on the RTL, and they match
-those of the earlier run entry for entry. They give the table below. The
+print, so r08 and r09 printed the lines in their own bench on the RTL, and they
+match those of the earlier run entry for entry. They give the table below. The
 entry is the descriptor's line in ``workload.desc.hex``, cycles count from the
 fragment's first row to its last, both included, and the longest gap counts
 the empty cycles before the fragment's first row and between its rows.
@@ -148,9 +149,10 @@ random starts and from all ones.
 * In r06 all eight gate-level runs printed the same totals as the RTL
   (100.00%, 3,035 rows, longest gap 0, latency 9 at every alignment) and
   passed. That bench had no ``FRAGMENT`` print.
-* In r08 all eight gate-level runs printed the same totals as the r08 RTL and
+* In r09 all eight gate-level runs printed the same totals as the r09 RTL and
   the same 39 ``FRAGMENT`` lines, so the table for each fragment holds for the
-  synthesized and the final netlist of r08 as well, and all eight passed.
+  synthesized and the final netlist of r09 as well, and all eight passed. The
+  eight runs of r08 printed the same.
 
 The gate simulation takes cells with no delay, so these figures count cycles
 of the logic and say nothing about timing, which static timing analysis

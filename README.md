@@ -45,7 +45,7 @@ core, the rows' rectangle; the die adds a 2.16 um margin on every side.
 
 ## Status
 
-The block is not declared signed off yet. Run r08, one `make signoff` from a fresh
+Run r09 signs the block off; release 1.0 is still to be run. Run r08, one `make signoff` from a fresh
 clone of commit 626f70d, passed 27 of the sign-off command's checks and every
 one of our own checks. It failed the `clocks` check on a single clock pin:
 `u_out.head[520]_reg/CLK` saw 81.7 ps of slew at TT against 60 ps. The clock
@@ -53,9 +53,9 @@ tree stage had cut a 159 um leaf net into pieces of equal sink count and left
 that flop 105 um from its buffer. Commit e3e481f cuts leaf nets into pieces of
 at most 40 um instead. Its own run from a fresh clone (r09) cut that leaf in
 two, routed a one-buffer ECO on the routed block, and the sign-off command
-gave SIGNOFF PASS on its layout (28 checks pass, runs/r09_signoff.rst). Our own
-checks on that layout had not finished when this version was committed, so
-the block is not yet declared signed off and release 1.0 has not been made.
+gave SIGNOFF PASS on its layout (28 checks pass), and every own check passed
+(runs/r09_signoff.rst). The release run on that layout has not been made, so
+release 1.0 is not yet marked.
 
 Closed since r06 (runs/r07_closure_trials.rst, runs/r08_signoff.rst):
 
@@ -72,7 +72,7 @@ Closed since r06 (runs/r07_closure_trials.rst, runs/r08_signoff.rst):
 
 Open or thin:
 
-* A complete run from a fresh clone of the head, and the release run after it.
+* `signoff run --release` on the r09 layout, and the README table moved from r08 to r09 figures.
 * Clock insertion at SS reaches 343.2 ps against 350 ps, setup at SS has
   +7.5 ps and hold at FF +5.2 ps.
 * The SRAM timing views are typical only and the macro powers are the
