@@ -190,8 +190,9 @@ section Verification and the records in runs/.
        it.
      - high
      - One ``make signoff`` from a fresh clone of the head, recording its own
-       figures.
-     - r08
+       figures. r08 failed one clock-pin slew; the leaf cut was fixed and r09
+       passed, followed by ``signoff run --release`` on its layout.
+     - r08, r09
    * - 19
      - A core reset a few cycles after a ``SNAP`` write left ``ROWS`` and
        ``STALLS`` at the counts from before the reset, where the interface note

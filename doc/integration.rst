@@ -501,9 +501,10 @@ electromigration were not judged.
 Estimates and open items
 ------------------------
 
-The layout passed sign-off in r09. The sign-off command passed 28 checks and
-found nothing to judge in six (frozen, antenna, rebuilt, levels, faults and
-record).
+The layout passed sign-off in r09 and is release 1.0. The sign-off command
+passed 28 checks in the run and found nothing to judge in six (frozen,
+antenna, rebuilt, levels, faults and record); ``signoff run --release`` on the
+same layout passed 29, its record check comparing the 37 recorded figures.
 
 The only failure of r08 is fixed. There the clock pin of
 ``u_out.head[520]_reg``, behind the clock gate ``u_out.g_entry_gate[0]``, had

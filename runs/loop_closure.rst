@@ -132,8 +132,9 @@ reads ``tests/cases/loop_multicycle.sdc`` after the func constraints, which
 adds ``set_multicycle_path 2 -setup`` to the chip enable of bank 2, and it
 passes only if the report stops with "the loop has an exception". The target
 came after commit 626f70d, and ``make signoff`` does not run it, so neither
-r08 nor r09 ran it. We ran it on the r08 layout with the scripts of commit
-e3e481f, those of r09, and it printed::
+r08 nor r09 ran it. It was run afterwards on the r08 layout with the scripts
+of commit e3e481f, those of r09, and again on the r09 layout itself (2 min
+19 s, runs/r09_signoff.rst); both printed::
 
     loop-report-bad: the report failed on the multicycle path, as it must
 
@@ -141,7 +142,8 @@ Its summary named ``u_wbuf.u_bank2.u_macro/ce_in`` at every corner, with
 edges 0.0 and 1875.0 for setup and 0.0 and 937.5 for hold, and counted one
 exception naming ``u_wbuf``. The worst setup path of each corner was that
 of the plain report, to another bank, and the hold check to bank 2 moved to
-the edge at 937.5 ps (-603.7 ps of slack at SS)::
+the edge at 937.5 ps (-603.7 ps of slack at SS on r08, -610.1 ps on r09).
+On the r08 layout::
 
     loop    corner check startpoint                               endpoint                                    launch capture   slack paths exception
     banks   SS     setup u_unpack.from_context_reg                u_wbuf.u_bank3.u_macro/addr_in[0]              0.0   937.5    39.8    36 u_wbuf.u_bank2.u_macro/ce_in group clk, edges 0.0 and 1875.0
@@ -195,7 +197,6 @@ Open points
   so its slack for these paths was not read.
 * Hold inside the engine at FF (+7.0 ps, from one pointer list entry to
   another) is the smallest margin of the loop.
-* ``make loop-report-bad`` ran on the r06 and r08 layouts, not on r09's.
 
 To refresh this record on a new layout, run ``make handoff`` and ``make
 loop-report`` and replace the table and the excerpts with the lines that the

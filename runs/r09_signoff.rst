@@ -4,8 +4,8 @@ Second run from a fresh clone (r09)
 r09 is one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit
 e3e481f, with ``build/`` linked to an empty folder, on 8 threads. It differs
 from r08 only in the clock tree stage, whose leaf nets are cut into pieces of
-at most 40 um (runs/r08_signoff.rst). It started at 02:12 UTC. This record was
-completed after the run ended.
+at most 40 um (runs/r08_signoff.rst). It started at 02:12 UTC and ended
+at 04:37 UTC. ``signoff run --release`` was then run on its layout (below).
 
 Clock tree
 ----------
@@ -45,52 +45,11 @@ hold SS                      +3.6 ps           +15.3 ps
 hold FF                      -1.8 ps           +5.2 ps
 =========================== ================= =================
 
-Sign-off checks that had finished
----------------------------------
+Sign-off command in the run
+---------------------------
 
-The sign-off command finished on the r09 layout with SIGNOFF PASS (28 checks
-passed, 6 with nothing to judge) while our own checks were starting::
-
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   frozen       the configuration freezes nothing
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 38 s
-    PASS  structure    6 of 6 items passed, 44 s
-    PASS  design       14 of 14 items passed, 49 s
-    N/A   antenna      the kit has no antenna rules
-    PASS  bench        16 of 16 items passed, 93 s
-    PASS  crossings    10 of 10 items passed, 150 s
-    PASS  equiv        6 of 6 items passed, 157 s
-    PASS  coverage     3 of 3 items passed, 162 s
-    PASS  placement    4 of 4 items passed, 207 s
-    PASS  grid         7 of 7 items passed, 246 s
-    PASS  parasitics   3 of 3 items passed, 289 s
-    PASS  electrical   13 of 13 items passed, 290 s
-    PASS  corners      11 of 11 items passed, 296 s
-    PASS  slack        36 of 36 items passed, 297 s
-    PASS  mutants      2 of 2 items passed, 297 s
-    PASS  macros       11 of 11 items passed, 318 s
-    PASS  lvs          7 of 7 items passed, 366 s
-    PASS  power        4 of 4 items passed, 503 s
-    PASS  rtl          6 of 6 items passed, 540 s
-    PASS  gatesim      24 of 24 items passed, 575 s
-    PASS  exceptions   3 of 3 items passed, 621 s
-    PASS  clocks       16 of 16 items passed, 622 s
-    PASS  constrained  19 of 19 items passed, 622 s
-    PASS  sdc          21 of 21 items passed, 623 s
-    PASS  drc          3 of 3 items passed, 671 s
-    PASS  routing      6 of 6 items passed, 689 s
-    PASS  ir           2 of 2 items passed, 716 s
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        3 of 3 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
-    N/A   record       35 figures were written to runs/signoff.csv, not compared
-
-Sign-off checks that had finished
----------------------------------
-
-The sign-off command finished on the r09 layout with SIGNOFF PASS (28 checks
-passed, 6 with nothing to judge) while our own checks were starting::
+The sign-off command (``--record``) gave SIGNOFF PASS on the r09 layout
+(28 checks passed, 6 with nothing to judge)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
@@ -127,8 +86,8 @@ passed, 6 with nothing to judge) while our own checks were starting::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       35 figures were written to runs/signoff.csv, not compared
 
-What was not reached
---------------------
+Own checks
+----------
 
 Our own checks then passed on the same layout, and ``make signoff`` ended
 with ``make signoff exit 0 after 8700 s``::

@@ -7,4 +7,4 @@ r05,2026-12-24,9e1a836,routed and streamed; full sign-off run (SIGNOFF FAIL),+21
 r06,2026-12-24,daa5d78,make signoff from a clean checkout (routed; ECO by threshold swaps; signoff FAIL on record only),+17.9 (SS),0.0,+0.3 (FF); +13.5 (SS),0 (global route),0 router; 0 judged DRC,10260.5 (cells),64414 placed,clock balancing (skew 64.0 ps at SS); hold and clock slew met; threshold-swap ECO (r06_clock_balance.rst)
 r07,2026-12-24,4c115a1,trials on r06 databases: shift timing on the final layout; chain order and grid to global route; ECO route,+11.3 (SS; trial global route),0.0,+4.3 (FF; trial global route),0 (global route),not routed (trial ECO route 0),16376 (design area at global route),58414 nets at global route,shift times all 13300 scan flops; hold buffers at the tree 9454 to 4077; own drop estimate 2.28% to 1.56%; ECO route of 4 buffers done once the clock nets lose their spacing rule (r07_closure_trials.rst)
 r08,2026-12-25,626f70d,make signoff from a fresh clone; SIGNOFF FAIL on one clock pin slew,+7.5 (SS),0.0,+5.2 (FF); +14.1 (SS),0 (global route),0 router; 0 judged DRC,9831.4 (cells),58767 placed,chains by clock gate: hold buffers 3094 (r06 10047); IR 1.29% VDD; shift fully timed; clock slew 81.7 ps at one pin (TT) fails; every own check passes (r08_signoff.rst)
-r09,2026-12-25,e3e481f,make signoff from a fresh clone; SIGNOFF PASS (28 checks) and every own check passes,+6.4 (SS; flow extracted after ECO),0.0,+5.2 (FF; flow extracted after ECO),0 (global route),0 router; ECO route 0,not reached,not reached,leaf pieces of at most 40 um; buffered ECO route of 1 hold buffer on the routed block in 8.6 minutes (r09_signoff.rst)
+r09,2026-12-25,e3e481f,make signoff from a fresh clone; SIGNOFF PASS (28 checks) and every own check passes; signoff run --release PASS (29 checks; release 1.0),+6.4 (SS),0.0,+5.2 (FF); +15.3 (SS),0 (global route),0 router; ECO route 0; 0 judged DRC,9841.1 (cells),58925 placed,leaf pieces of at most 40 um; clock slew 45.6 ps; IR 1.25% VDD; buffered ECO route of 1 hold buffer on the routed block in 8.6 minutes (r09_signoff.rst)

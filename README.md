@@ -8,77 +8,87 @@ round-to-nearest-even and hands the matrix unit one row of 32 BF16 values a
 cycle. It is a flat ASAP7 hard macro at 937.5 ps (1,066.7 MHz) with an 8-bit
 register ring on its own 5 ns clock. The chip carries 128 instances.
 
-![Routed layout, run r08](doc/layout.png)
+![Routed layout, run r09](doc/layout.png)
 
-The picture is the final routed layout of run r08 (signal metal M2 to M7 and the SRAMs): die 149.31 x 221.67 um,
-code banks in two columns on the west side, scale banks beside them, lanes
-against the east edge.
+The picture is the final routed layout of run r09 (signal metal M2 to M7 and
+the SRAMs): die 149.31 x 221.67 um, code banks in two columns on the west
+side, scale banks beside them, lanes against the east edge.
 
 ## Targets and results
 
-Every figure below comes from run r08, one `make signoff` from a fresh
-clone of commit 626f70d (runs/r08_signoff.rst). The 1.5:1 ratio applies to the
-core, the rows' rectangle; the die adds a 2.16 um margin on every side.
+Every figure below comes from run r09, one `make signoff` from a fresh
+clone of commit e3e481f (runs/r09_signoff.rst), whose layout the release run
+judged again. The 1.5:1 ratio applies to the core, the rows' rectangle; the
+die adds a 2.16 um margin on every side.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
-| bit-exact against the reference model | every row of the 12 bench runs matches on the RTL, and on the synthesized and final netlists from four starts each | r08, 626f70d |
-| one row per cycle sustained (interval at most 100%) | 100% over 3035 rows, longest gap 0 cycles, all formats, both orientations, two tile switches (runs/sustained_workload.rst) | r08, 626f70d |
-| first row at most 10 cycles after acceptance | 9 cycles at every alignment | r08, 626f70d |
-| mutants (85% of 30, 70% of 20 in control) | 100% and 95% | r08, 626f70d |
-| coverage 90% of lines and branches | 100% of lines, 99.76% of branches | r08, 626f70d |
-| core clock 937.5 ps met at SS with 5% OCV | setup +7.5 ps at SS, +157.0 at TT, +232.4 at FF (func, extracted) | r08, 626f70d |
-| hold met at FF (and SS), 8 ps uncertainty | +5.2 ps at FF, +9.2 at TT, +14.1 at SS, both modes | r08, 626f70d |
-| ring clock 5 ns, asynchronous | met; every crossing has a listed scheme (sign-off crossings check) | r08, 626f70d |
-| scan shift at 100 MHz | setup +4100.1 ps at SS with every scan flop timed; hold as func; 16 chains shift on the final netlist (own check) | r08, 626f70d |
-| full scan, clock gating | 13303 of 13307 flops are scan flops (the 4 others are reset synchronizers); every clock gate is an ICG with its test enable on scan_en | r08, 626f70d |
-| clock skew 80 ps, insertion 350 ps from the corner pin | skew 52.2 / 47.9 / 47.6 ps at SS / TT / FF; insertion at most 343.2 / 270.3 / 233.2 ps (own check, nominal) | r08, 626f70d |
-| clock-pin slew 60 ps (sign-off clocks check) | 81.7 ps | r08, 626f70d |
-| port registers within 5% of the period of the mean arrival | 26.6 ps at most | r08, 626f70d |
-| SLVT at most 25% of cells | 3.8% | r08, 626f70d |
-| outline 1.5:1 at 54%, fixed at freeze | core 144.99 x 217.35 um (1.499:1), die 149.31 x 221.67 um (33097.5 um2); 51.81% after routing | r08, 626f70d |
+| bit-exact against the reference model | every row of the 12 bench runs matches on the RTL, and on the synthesized and final netlists from four starts each | r09, e3e481f |
+| one row per cycle sustained (interval at most 100%) | 100% over 3035 rows, longest gap 0 cycles, all formats, both orientations, two tile switches (runs/sustained_workload.rst) | r09, e3e481f |
+| first row at most 10 cycles after acceptance | 9 cycles at every alignment | r09, e3e481f |
+| mutants (85% of 30, 70% of 20 in control) | 100% and 95% | r09, e3e481f |
+| coverage 90% of lines and branches | 100% of lines, 99.76% of branches | r09, e3e481f |
+| core clock 937.5 ps met at SS with 5% OCV | setup +6.4 ps at SS, +154.4 at TT, +231.5 at FF (func, extracted) | r09, e3e481f |
+| hold met at FF (and SS), 8 ps uncertainty | +5.2 ps at FF, +9.2 at TT, +15.3 at SS, both modes | r09, e3e481f |
+| ring clock 5 ns, asynchronous | met; every crossing has a listed scheme (sign-off crossings check) | r09, e3e481f |
+| scan shift at 100 MHz | setup +4092.4 ps at SS with every scan flop timed; hold as func; 16 chains shift on the final netlist (own check) | r09, e3e481f |
+| full scan, clock gating | 13303 of 13307 flops are scan flops (the 4 others are reset synchronizers); every clock gate is an ICG with its test enable on scan_en | r09, e3e481f |
+| clock skew 80 ps, insertion 350 ps from the corner pin | skew 52.7 / 44.5 / 42.9 ps at SS / TT / FF; insertion at most 343.9 / 268.5 / 230.2 ps (own check, nominal) | r09, e3e481f |
+| clock-pin slew 60 ps (sign-off clocks check) | 45.6 ps | r09, e3e481f |
+| port registers within 5% of the period of the mean arrival | 26.6 ps at most | r09, e3e481f |
+| SLVT at most 25% of cells | 3.9% | r09, e3e481f |
+| outline 1.5:1 at 54%, fixed at freeze | core 144.99 x 217.35 um (1.499:1), die 149.31 x 221.67 um (33097.5 um2); 51.84% after routing | r09, e3e481f |
 | pins: operand east, fill and descriptor west, ring south, clock southwest | held by make check-floorplan on the stitched placement | make ci, e3e481f |
-| signals M1 to M7, M8 and M9 for power | signals on M2 to M7; M8 and M9 carry only the grid (sign-off routing check) | r08, 626f70d |
-| static IR drop 2% per rail | 1.29% on VDD, 1.18% on VSS (estimate: SRAM power from the specification) | r08, 626f70d |
-| DRC and LVS | 0 judged DRC markers on 69 of the 345 windows of 10 um; the stock classes are not judged; LVS passes; 0 router violations | r08, 626f70d |
-| GDS, LEF, netlist, SS and FF timing models | written by make handoff; models within 10.1 ps of flat timing (own check, 12 ps allowed) | r08, 626f70d |
+| signals M1 to M7, M8 and M9 for power | signals on M2 to M7; M8 and M9 carry only the grid (sign-off routing check) | r09, e3e481f |
+| static IR drop 2% per rail | 1.25% on VDD, 1.14% on VSS (estimate: SRAM power from the specification) | r09, e3e481f |
+| DRC and LVS | 0 judged DRC markers on 69 of the 345 windows of 10 um; the stock classes are not judged; LVS passes; 0 router violations | r09, e3e481f |
+| GDS, LEF, netlist, SS and FF timing models | written by make handoff; models within 10.1 ps of flat timing (own check, 12 ps allowed) | r09, e3e481f |
 
 ## Status
 
-Run r09 signs the block off; release 1.0 is still to be run. Run r08, one `make signoff` from a fresh
-clone of commit 626f70d, passed 27 of the sign-off command's checks and every
-one of our own checks. It failed the `clocks` check on a single clock pin:
-`u_out.head[520]_reg/CLK` saw 81.7 ps of slew at TT against 60 ps. The clock
-tree stage had cut a 159 um leaf net into pieces of equal sink count and left
-that flop 105 um from its buffer. Commit e3e481f cuts leaf nets into pieces of
-at most 40 um instead. Its own run from a fresh clone (r09) cut that leaf in
-two, routed a one-buffer ECO on the routed block, and the sign-off command
-gave SIGNOFF PASS on its layout (28 checks pass), and every own check passed
-(runs/r09_signoff.rst). The release run on that layout has not been made, so
-release 1.0 is not yet marked.
+**Release 1.0** is the layout and figures of commit e3e481f, run r09: one
+`make signoff` from a fresh clone of that commit, with `build/` empty at the
+start, exited 0 after 8,700 s. The sign-off command gave SIGNOFF PASS
+(28 checks passed, 6 with nothing to judge) and every own check passed
+(`check-scan-shift`, `check-clocks`, `check-utilization`, `check-vt`,
+`check-models`, `loop-report`). `signoff run --release` on that layout then
+gave SIGNOFF PASS with 29 checks passed, its `record` check comparing all 37
+figures with `runs/signoff.csv` (runs/r09_signoff.rst). The commits after
+e3e481f change only records, documents, this file and the layout picture's
+script (which shows fewer layers). The pending list
+(`signoff/pending`) is empty.
 
-Closed since r06 (runs/r07_closure_trials.rst, runs/r08_signoff.rst):
+Closed since r06 (runs/r07_closure_trials.rst, runs/r08_signoff.rst,
+runs/r09_signoff.rst):
 
 * Shift mode times every scan flop. `scan_en` is an input there, not a case
   analysis, which had left 12,580 registers behind clock gates untimed.
-* Chains are ordered by clock gate. Hold buffers fell from 10,047 to 3,094 and
-  hold at FF rose from +0.3 to +5.2 ps.
-* M7 and M8 straps at 10.8 um took the static drop from 1.96% to 1.29% of VDD.
+* Chains are ordered by clock gate. Hold buffers fell from 10,047 (r06) to
+  3,094 (r08) and hold at FF rose from +0.3 to +5.2 ps.
+* M7 and M8 straps at 10.8 um took the static drop from 1.96% to 1.25% of VDD
+  (r09).
 * The ECO route drops the clock nets' spacing rule, so a buffered ECO routes
   (four hold buffers on the r06 route in r07, one on the r09 route, each in a
   single pass of under 9 minutes with no marker).
+* Clock-tree leaf nets are cut into pieces of at most 40 um. r08 had failed
+  the sign-off clock-pin slew on one flop (81.7 ps against 60 ps); r09's worst
+  pin has 45.6 ps.
 * A core reset during a counter snapshot now gives the value the interface
   note states (bench case `snapshot_reset`).
 
-Open or thin:
+Thin or resting on estimates (none of these fails a limit):
 
-* `signoff run --release` on the r09 layout, and the README table moved from r08 to r09 figures.
-* Clock insertion at SS reaches 343.2 ps against 350 ps, setup at SS has
-  +7.5 ps and hold at FF +5.2 ps.
+* Setup at SS has +6.4 ps, hold at FF +5.2 ps, and clock insertion at SS
+  reaches 343.9 ps against 350 ps (r09).
+* The timing models agree with flat timing within 10.1 ps against the check's
+  12 ps tolerance (r09).
 * The SRAM timing views are typical only and the macro powers are the
-  specification's, so paths through the SRAMs and the IR figure are estimates.
+  specification's, so paths through the SRAMs, the power and the IR figure are
+  estimates.
 * The DRC deck runs on 69 of the die's 345 windows of 10 um and does not judge
   the kit's stock classes.
+* The bench's `snapshot_reset` case does not show by its effect that the
+  ring side sees the core in reset (runs/bench_mutants.rst).
 
 ## Tools
 
