@@ -4,17 +4,24 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG ?= signoff/nantahala_dql.toml
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci function loop-report loop-report-bad picture signoff
+.PHONY: ci function eco-function release-signoff loop-report loop-report-bad picture signoff
 
 include tb/tb.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include eco/eco.mk
+include formal/formal.mk
 
 # FUNCTION
 # the bench on the RTL, its mutants and coverage, judged by the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff_function
+
+# the bench on the revision 1.1 copy
+ECO_FUNCTION_CHECKS ?= lock,design,bench
+eco-function: eco-source
+	signoff run signoff/nantahala_dql_eco.toml --only $(ECO_FUNCTION_CHECKS) --out build/signoff_eco_function
 
 # CONTINUOUS INTEGRATION
 # model and vectors, four-state check, bench and mutants, then the flow through
@@ -26,6 +33,9 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
 	$(MAKE) function
+	$(MAKE) eco-function
+	$(MAKE) proof
+	$(MAKE) proof-bad
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad CHECK_DB=$(FLOW_DIR)/3_stitch.odb
 
@@ -56,17 +66,24 @@ picture: $(PICTURE_DB)
 	PICTURE_DEF=$(FLOW_DIR)/picture.def PICTURE_PNG=doc/layout.png klayout -zz -r scripts/layout_picture.py
 
 # SIGN-OFF
-# The flow through GDS, the sign-off command on the final layout, then our
-# own checks. Every part runs even when an earlier one fails, and the target
-# fails if any did. After a change that moves the recorded figures, run it
-# with SIGNOFF_FLAGS=--record and commit runs/signoff.csv.
+# The flow through GDS and the revision 1.1 ECO on its layout, then the
+# sign-off command and our own checks on both layouts, side by side. Every
+# part runs even when an earlier one fails, and the target fails if any did.
+# After a change that moves the recorded figures, run it with
+# SIGNOFF_FLAGS=--record (release 1.0) or ECO_SIGNOFF_FLAGS=--record
+# (revision 1.1) and commit runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) gds
 	$(MAKE) $(FLOW_DIR)/layout.png
 	@status=0; \
+	$(MAKE) eco-layout || status=1; \
+	$(MAKE) -j2 -k release-signoff eco-checks || status=1; \
+	exit $$status
+
+release-signoff:
+	@status=0; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) -k check-scan-shift check-clocks check-utilization check-vt check-models loop-report || status=1; \
 	exit $$status
-

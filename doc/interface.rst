@@ -183,7 +183,7 @@ CMD bits   Name    Function
 =======  ===========  ====  =======  ================================================
 Address  Register     Type  Reset    Function
 =======  ===========  ====  =======  ================================================
-0x00     ``ID``       RO    0xD1     block identifier
+0x00     ``ID``       RO    0xD2     block identifier
 0x01     ``MODE``     RW    0x07     bit 0 ``DESC_EN``, bit 1 ``FILL_EN``,
                                      bit 2 ``COUNT_EN``; bits 7:3 read 0
 0x02     ``CREDIT``   RW    0x0F     bits 1:0 descriptor credit minus one (1 to 4
@@ -192,17 +192,36 @@ Address  Register     Type  Reset    Function
 0x03     ``SNAP``     RW    0x00     a write requests a snapshot of the counters;
                                      bit 0 reads 1 while one is in flight, bits
                                      7:1 read 0
-0x04-07  ``ROWS``     RO    0        snapshot of the row counter, byte 0 at 0x04
-0x08-0B  ``STALLS``   RO    0        snapshot of the stall counter, byte 0 at 0x08
+0x04-07  ``ROWS``     RO    0        rows counted up to the last snapshot, byte 0
+                                     at 0x04
+0x08-0B  ``STALLS``   RO    0        stalls counted up to the last snapshot, byte
+                                     0 at 0x08
 others   --           --    0        read 0, writes ignored
 =======  ===========  ====  =======  ================================================
 
 The row counter counts rows taken on the operand port, and the stall counter
 counts ``clk`` cycles with ``op_valid`` = 1 and ``op_ready`` = 0. Both count while
-``COUNT_EN`` is 1, wrap at 2^32 and clear with the core reset. ``MODE`` and
-``CREDIT`` take effect in the core once their copy lands, within 6 ``ring_clk``
-cycles and 6 ``clk`` cycles after the ``DATA`` byte of the write enters the
-node. Writes to read-only registers are ignored.
+``COUNT_EN`` is 1 and clear with the core reset. A snapshot copies both counters
+at one ``clk`` edge and restarts them at that same edge, from the row or stall
+of that edge (0 while ``COUNT_EN`` is 0), so no event is lost or counted twice.
+``ROWS`` and ``STALLS`` therefore give the counts since the previous snapshot,
+or since the core reset. A counter stops at 0xFFFF_FFFF and holds there until a
+snapshot or a core reset restarts it. A ring reset returns ``ROWS`` and
+``STALLS`` to 0 and leaves the counters running, so the first snapshot after it
+gives the counts since the last snapshot taken before it. A snapshot still in
+flight when the ring reset starts is dropped in the ring, while the core may
+still take it and restart its counters, so those counts can be lost.
+
+Release 1.0 read 0xD1 from ``ID``. Its counters wrapped modulo 2^32 and a
+snapshot did not restart them, so ``ROWS`` and ``STALLS`` gave the counts since
+the core reset. Its ring reset cleared the snapshot request, which the core
+could take as one more snapshot. That was invisible in 1.0 and would restart
+the counters in 1.1, so revision 1.1 keeps the request through a ring reset
+while the core runs.
+
+``MODE`` and ``CREDIT`` take effect in the core once their copy lands, within 6
+``ring_clk`` cycles and 6 ``clk`` cycles after the ``DATA`` byte of the write
+enters the node. Writes to read-only registers are ignored.
 
 Resets
 ------
