@@ -253,7 +253,10 @@ proc insert_delay {iterm} {
 # run r08, whose clock pin saw 81.7 ps of slew at TT.
 set dbu [$block getDbUnitsPerMicron]
 set split 0
-foreach driver [lsort -unique [lmap sink [core_sinks] {lindex $sink 1}]] {
+# The drivers are taken in the order of their names. Database handles hold
+# memory addresses, so an order of handles changed from run to run.
+foreach name [lsort -unique [lmap sink [core_sinks] {[lindex $sink 1] getName}]] {
+    set driver [$block findInst $name]
     if {[is_gate $driver] || ![string match BUF* [[$driver getMaster] getName]]} continue
     set output [[$driver findITerm Y] getNet]
     set loads [lmap term [$output getITerms] {expr {[$term isOutputSignal] ? [continue] : $term}}]

@@ -1,4 +1,4 @@
-NUM_THREADS ?= 8
+NUM_THREADS = 8
 FLOW_DIR ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3

@@ -198,7 +198,8 @@ foreach order $chains {
 }
 
 # The tie cell that held scan_out low goes if nothing else reads it.
-foreach net [lsort -unique $tie_nets] {
+foreach name [lsort -unique [lmap net $tie_nets {$net getName}]] {
+    set net [$block findNet $name]
     set loads 0
     set driver ""
     foreach iterm [$net getITerms] {
