@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it by hand and in small cycle
 models. A second reading of the plan added cases 12 and 13. A reading of the
 layout runs r03 to r06 against the requirements added cases 14 to 18, and a
-bench case added case 19. Each row gives the
+bench case added case 19. A reading of revision 1.1 against the requirements,
+before its ECO, added cases 20 to 24, and its bench and a rebuild of release
+1.0 added cases 25 and 26. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or run
 that covers it. The runs named here are the testbench runs listed in the plan's
 section Verification and the records in runs/.
@@ -202,3 +204,66 @@ section Verification and the records in runs/.
        takes zero if the core was seen in reset. The note states the window in
        which the outcome is fixed.
      - ``snapshot_reset`` (runs/bench_mutants.rst)
+   * - 20
+     - A counter that only saturated reads 0 for every interval after the
+       first 4.03 s. Snapshots at 5 s and 6 s after a core reset both read
+       0xFFFF_FFFF, so their difference is 0.
+     - high
+     - Revision 1.1 restarts both counters at each snapshot, from the event of
+       the snapshot's own edge, and stops them at 0xFFFF_FFFF.
+     - ``ring`` and ``reset_core`` on the revision 1.1 copy (counts between
+       consecutive snapshots), ``make proof`` (runs/proof_counters.rst)
+   * - 21
+     - A proof that a counter at 0xFFFF_FFFF holds fails on correct RTL, where
+       a core reset clears it, and passes an ECO that ANDs the saturation into
+       the whole enable, reset term included.
+     - medium
+     - The proof has four properties for each counter (reset, restart, hold at
+       the top, step below it), and the saturation gates only the event term.
+     - ``make proof``, ``make proof-bad`` (runs/proof_counters.rst)
+   * - 22
+     - No bench run can reach 2^32 events, so a mutant in the saturation
+       compare would survive and its branch would stay uncovered.
+     - low
+     - The proof covers saturation. In the sign-off run on the revision 1.1
+       copy no mutant was drawn in the compare, and both arms of its branch
+       are covered without saturation.
+     - ``make proof``; ``mutants`` and ``coverage`` on the ECO configuration
+   * - 23
+     - A harness that forces a reset in its first cycle cannot reach the 1.0
+       wrap, so smtbmc ends undecided and pdr times out, which could pass for
+       the proof being seen to fail.
+     - medium
+     - Every start value is free and no reset is forced. ``proof-bad`` passes
+       only on a FAIL of the named properties with a trace from 0xFFFF_FFFF
+       to 0 and one in which a snapshot leaves the count running.
+     - ``make proof-bad`` (runs/proof_counters.rst)
+   * - 24
+     - The router reroutes neighbouring nets in an ECO, and destroying every
+       wire for DRT-1231 reroutes the whole block, so goals set from the
+       change's own nets alone would fail.
+     - medium
+     - The goals in the ECO configuration are derived from the change, the
+       fill it covers, the dropped clock spacing rule and the r08 and r09 ECO
+       routes. Only a net that DRT-1231 names loses its wire.
+     - ECO trial on the r09 layout and r11 (runs/r11_signoff.rst)
+   * - 25
+     - With 1.1's restart, a ring reset after an odd number of snapshots
+       cleared the request toggle, which the running core took as one more
+       snapshot, so the counts since the last snapshot were lost. In 1.0 the
+       same take only rewrote the hidden snapshot copy.
+     - high
+     - The ring reset keeps the request toggle while the core runs and sets
+       the acknowledge seen to it. A snapshot in flight at the ring reset is
+       dropped, as the interface note states.
+     - ``reset_ring`` on the revision 1.1 copy (odd and even snapshot counts
+       before the ring reset)
+   * - 26
+     - Two builds of one commit at the same thread count gave different
+       layouts. The clock tree cut long leaf nets in the order of database
+       handles, whose strings hold memory addresses.
+     - medium
+     - The leaf drivers, and the stitch stage's tie nets, are taken in the
+       order of their names, and the thread count is pinned.
+     - r10 against r09 and trials on r09's databases
+       (runs/repeatability.rst), r11

@@ -67,12 +67,14 @@ set mode_n [pin_net [find_register {u_ring.core_mode\[2\]_reg}] QN]
 
 # NEW CELLS
 # Each new cell starts at the mean position of the registers that it serves,
-# and detailed placement then moves it to the nearest free sites.
+# and detailed placement then moves it to the nearest free sites. A cell is
+# named after its output net with eco_gate_ in place of eco_, because the
+# Verilog netlist cannot hold an instance and a net of one name.
 set new_cells {}
 proc add_cell {master name pins home} {
     global block new_cells
     set cell_master [[ord::get_db] findMaster ${master}_ASAP7_75t_L]
-    set inst [odb::dbInst_create $block $cell_master $name]
+    set inst [odb::dbInst_create $block $cell_master [regsub {^eco_} $name eco_gate_]]
     if {$inst eq "NULL"} {
         fail "cannot create $name"
     }
