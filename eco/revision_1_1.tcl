@@ -180,7 +180,7 @@ foreach counter {rows stalls} event {taken_reg stalled_reg} {
     for {set byte 0} {$byte < 4} {incr byte} {
         set group [lrange $registers [expr {8 * $byte}] [expr {8 * $byte + 7}]]
         set hold [add_net eco_${counter}_hold_$byte]
-        add_cell NOR3xp33 eco_${counter}_hold_$byte \
+        add_cell NOR3x1 eco_${counter}_hold_$byte \
             [dict create A [lindex $half_not_ones 0] B [lindex $half_not_ones 1] C $reset_local Y $hold] $group
         set snap_n [add_net eco_${counter}_snap_n_$byte]
         add_cell INVx2 eco_${counter}_snap_n_$byte [dict create A $snap_net Y $snap_n] $group
@@ -206,13 +206,17 @@ foreach counter {rows stalls} event {taken_reg stalled_reg} {
 }
 
 # ID
-# The ID read (address 0 served in the data phase of a read) gives 0xD2 in
-# place of 0xD1: bit 0 of the output byte is cleared and bit 1 is set. The
-# phase register is one-hot after synthesis, and phase[1] is the data phase.
-set address_n [lmap bit {0 1 2 3 4} {pin_net [find_register "u_ring.serve_address\\\[$bit\\\]_reg"] QN}]
-set data_phase_n [pin_net [find_register {u_ring.phase\[1\]_reg}] QN]
+# The ID read (address 0 served in a read's data phase) gives 0xD2 in place
+# of 0xD1: bit 0 of the output byte is cleared and bit 1 is set. The ring's
+# output byte takes the read value when the phase is neither the hop nor the
+# command phase. Synthesis made the phase register one-hot, with phase[0] the
+# hop and phase[2] the command phase.
+set address_n [lmap bit {0 1 2 3 4} {pin_net [find_register "u_ring.serve_address\\\[$bit\\\]_reg"] QN]}]
+set hop_n [pin_net [find_register {u_ring.phase\[0\]_reg}] QN]
+set command_n [pin_net [find_register {u_ring.phase\[2\]_reg}] QN]
 set serve_n [pin_net [find_register u_ring.serve_reg] QN]
 set write_n [pin_net [find_register u_ring.serve_write_reg] QN]
+
 # The output byte's registers are found from the ring_out_data port back
 # through its output buffers.
 proc port_register {port} {
@@ -241,12 +245,14 @@ add_cell NAND3xp33 eco_id_address_low \
 set high_address [add_net eco_id_address_high]
 add_cell NAND3xp33 eco_id_address_high \
     [dict create A [lindex $address_n 3] B [lindex $address_n 4] C $write_n Y $high_address] $home
+set data_phase [add_net eco_id_data_phase]
+add_cell NAND2xp5 eco_id_data_phase [dict create A $hop_n B $command_n Y $data_phase] $home
 set id_read [add_net eco_id_read]
 add_cell NOR4xp25 eco_id_read \
-    [dict create A $low_address B $high_address C $data_phase_n D $serve_n Y $id_read] $home
+    [dict create A $low_address B $high_address C $data_phase D $serve_n Y $id_read] $home
 set id_read_n [add_net eco_id_read_n]
 add_cell OR4x1 eco_id_read_n \
-    [dict create A $low_address B $high_address C $data_phase_n D $serve_n Y $id_read_n] $home
+    [dict create A $low_address B $high_address C $data_phase D $serve_n Y $id_read_n] $home
 
 foreach register $out_registers bit {0 1} master {AND2x2 OR2x2} select [list $id_read_n $id_read] {
     set next_1p0 [pin_net $register D]
@@ -255,6 +261,7 @@ foreach register $out_registers bit {0 1} master {AND2x2 OR2x2} select [list $id
     [$register findITerm D] connect $next
     add_cell $master eco_id_out_$bit [dict create A $next_1p0 B $select Y $next] [list $register]
 }
+
 # SNAPSHOT REQUEST AT A RING RESET
 # The ring reset keeps the request toggle and sets the acknowledge seen to it
 # while the core runs, so the core takes no snapshot from the reset:
