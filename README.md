@@ -100,10 +100,12 @@ ASAP7 platform of the installed flow (`$FLOW_HOME/platforms/asap7`).
 
     make ci
 
-This is the test command that CI runs (`.ci/run` installs pytest and calls
-it). It runs the model's unit checks, regenerates and compares the bench
-vectors, the four-state check and its failing demonstration, `signoff run
---only lock,design,bench,mutants,coverage`, the flow through global placement
+This is the test command that CI runs (`.ci/run` installs pytest, jq and z3
+and calls it). It runs the model's unit checks, regenerates and compares the
+bench vectors, the four-state check and its failing demonstration, `signoff
+run --only lock,design,bench,mutants,coverage`, the same lock, design and bench
+checks on the revision 1.1 copy, the counters' proof and its failing
+demonstration on the 1.0 RTL, the flow through global placement
 and scan stitching with the floorplan check and `signoff run --early` on that
 database, and the floorplan check's failing demonstration.
 
