@@ -211,7 +211,7 @@ foreach counter {rows stalls} event {taken_reg stalled_reg} {
 # output byte takes the read value when the phase is neither the hop nor the
 # command phase. Synthesis made the phase register one-hot, with phase[0] the
 # hop and phase[2] the command phase.
-set address_n [lmap bit {0 1 2 3 4} {pin_net [find_register "u_ring.serve_address\\\[$bit\\\]_reg"] QN]}]
+set address_n [lmap bit {0 1 2 3 4} {pin_net [find_register "u_ring.serve_address\\\[$bit\\\]_reg"] QN}]
 set hop_n [pin_net [find_register {u_ring.phase\[0\]_reg}] QN]
 set command_n [pin_net [find_register {u_ring.phase\[2\]_reg}] QN]
 set serve_n [pin_net [find_register u_ring.serve_reg] QN]
