@@ -6,8 +6,34 @@ built as one flat ASAP7 hard macro. The chip carries 128 instances, two in
 each of the 64 compute units. The core runs on ``clk`` at 937.5 ps and the
 register ring on ``ring_clk`` at 5 ns, and the two clocks are asynchronous.
 Measured figures come from run r09, ``make signoff`` on a fresh clone of
-commit e3e481f, and this layout passed sign-off in r09. Limits are the
-specification's (Nantahala-DQL plan, Nantahala-DQL interface).
+commit e3e481f, and this layout passed sign-off in r09 (release 1.0).
+Revision 1.1 is an ECO of the release 1.0 layout that changes the register
+ring's counters and ``ID`` and nothing at the pins (see Revision 1.1).
+Integrate the revision 1.1 views. Limits are the specification's
+(Nantahala-DQL plan, Nantahala-DQL interface).
+
+Revision 1.1
+------------
+
+Revision 1.1 is made by ``make eco-layout`` on the routed release 1.0
+database, as the specification's rules for a late change require. For the
+integrator it changes these:
+
+* ``ID`` reads 0xD2 (1.0: 0xD1).
+* A snapshot restarts both counters, so ``ROWS`` and ``STALLS`` give the
+  counts since the previous snapshot, and a counter stops at 0xFFFF_FFFF. A
+  ring reset no longer starts a hidden snapshot in the core. The interface
+  note gives the rules.
+* The netlist holds 116 more cells in the ring, and the views are written
+  again from the ECO layout, so the timing models, SPEF, netlist and GDS are
+  new. Their figures are in runs/r11_signoff.rst.
+
+It keeps these: the pins, their order and layers, the outline, the LEF's
+obstructions, the clocks and their tree, the port budgets, the supply pins
+and the power limits. No flop is added or removed, and the scan chains are
+those of 1.0. ``make handoff`` writes the 1.0 views to
+``build/flow/handoff/`` and ``make eco-signoff`` writes the 1.1 views to
+``build/eco/flow/handoff/``, and the model check runs on both.
 
 Outline
 -------
@@ -375,7 +401,8 @@ and ``ring_in_data`` (the inputs and outputs sit side by side on the south
 edge, inputs to the west). Every node passes every byte on one ``ring_clk``
 cycle later and decrements a nonzero ``HOP``, so a packet with ``HOP`` = n is
 served by the (n+1)th node downstream. Every instance returns the same ``ID``
-(0xD1), so an instance is known only by its place in the chain.
+(0xD2 in revision 1.1, 0xD1 in release 1.0), so an instance is known only by
+its place in the chain.
 
 ``ring_clk`` must be a free-running 5 ns clock with no phase relation to
 ``clk``. All crossings between the two are inside the block. A write to

@@ -8,3 +8,6 @@ r06,2026-12-24,daa5d78,make signoff from a clean checkout (routed; ECO by thresh
 r07,2026-12-24,4c115a1,trials on r06 databases: shift timing on the final layout; chain order and grid to global route; ECO route,+11.3 (SS; trial global route),0.0,+4.3 (FF; trial global route),0 (global route),not routed (trial ECO route 0),16376 (design area at global route),58414 nets at global route,shift times all 13300 scan flops; hold buffers at the tree 9454 to 4077; own drop estimate 2.28% to 1.56%; ECO route of 4 buffers done once the clock nets lose their spacing rule (r07_closure_trials.rst)
 r08,2026-12-25,626f70d,make signoff from a fresh clone; SIGNOFF FAIL on one clock pin slew,+7.5 (SS),0.0,+5.2 (FF); +14.1 (SS),0 (global route),0 router; 0 judged DRC,9831.4 (cells),58767 placed,chains by clock gate: hold buffers 3094 (r06 10047); IR 1.29% VDD; shift fully timed; clock slew 81.7 ps at one pin (TT) fails; every own check passes (r08_signoff.rst)
 r09,2026-12-25,e3e481f,make signoff from a fresh clone; SIGNOFF PASS (28 checks) and every own check passes; signoff run --release PASS (29 checks; release 1.0),+6.4 (SS),0.0,+5.2 (FF); +15.3 (SS),0 (global route),0 router; ECO route 0; 0 judged DRC,9841.1 (cells),58925 placed,leaf pieces of at most 40 um; clock slew 45.6 ps; IR 1.25% VDD; buffered ECO route of 1 hold buffer on the routed block in 8.6 minutes (r09_signoff.rst)
+r10,2026-12-25,89bea02,make gds from a fresh clone; stopped in detailed route by hand; compared with r09 stage by stage,+10.0 (SS; global route),0.0,+10.0 (FF; global route),0 (global route),not routed,not routed,58912 placed at global route,first difference at the clock tree: leaf cuts in the order of database handles (repeatability.rst)
+e1,2026-12-25,0805c5f to eac4a7e,revision 1.1 ECO trials t1 to t6 on the r09 layout,+6.1 (SS; sign-off),0.0,+5.0 (FF; sign-off),not run,ECO route 0,9851.7 (cells),115 added,netlist names clashed; ID decode missed invalid phase states; hold-term slew 326 ps; goals revised from the command's counts (eco_trials.rst)
+r11,2026-12-25,5ed64f0,make signoff from a fresh clone; 1.0 rebuilt: SIGNOFF PASS (29; record 37 of 37 against r09) and every own check passes; ECO stage stopped on a Tcl error,+8.4 (SS),0.0,+5.0 (FF); +7.2 (SS),0 (global route),0 router; 0 judged DRC,9840.2 (cells),58912 placed,leaf cuts in name order; 1.0 figures within the record of r09; ECO address list had a stray bracket (r11_signoff.rst)
