@@ -211,3 +211,43 @@ Not checked
 * The sign-off command was not run on any rebuilt layout.
 * The detailed route stage was not repeated, and five stages before the
   clock tree were run on 8 threads only.
+
+Two rebuilds with the fix
+-------------------------
+
+r11 and r12 are ``make signoff`` runs from fresh clones of 5ed64f0 and
+a17dbf8, whose flow files are the same, each on 8 threads with ``build/``
+empty at the start. We compared their stage outputs as for r10.
+
+==================== =======================================================
+Stage                r12 against r11
+==================== =======================================================
+synthesis to         byte-identical
+detailed placement
+clock tree           differs in one cell's orientation: ``hold13690`` is MY
+                     in r11 and R0 in r12 (``Mirrored 12609 instances``
+                     against 12608); reports identical
+global route         database bytes differ; every instance (name, master,
+                     origin, orientation) and every net's pins are the same;
+                     reports identical
+detailed route       database bytes differ; the router's violation counts
+                     per iteration are the same (20,103, 3,233, 5, 2, 2, 0)
+final                ``6_final.def`` identical apart from its header,
+                     ``6_final.v`` and the final report identical
+==================== =======================================================
+
+The one difference that remains comes from ``optimize_mirroring`` after the
+clock tree's legalization, in the installed OpenROAD. The OpenROAD change
+"dpl: make optimize_mirroring deterministic" addresses it. The global route
+stage's legalization places that buffer the same way in both runs, so the
+final layouts are the same. The fix trials of the clock tree on 1 thread
+(cts-1, cts-2) mirrored two other hold buffers than r11 did, so the mirroring
+pass can also depend on the thread count.
+
+So, on this machine at 8 threads, a rebuild of the same flow files now gives
+the same final layout, and with it the same sign-off figures. On another
+machine, or at another thread count, we expect the layout figures to repeat
+within the record's tolerance only, as they did for r09 and the other host's
+rebuild. r11's 1.0 layout is a new layout against r09's (the leaf cuts now
+follow names), and its sign-off figures lie within the record of r09
+(runs/r11_signoff.rst).

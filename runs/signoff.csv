@@ -34,3 +34,38 @@ nantahala_dql,setup_slack_ns,0.006405
 nantahala_dql,synth_cells,50877
 nantahala_dql,timed_endpoints,69117
 nantahala_dql,wire_length_um,456316
+nantahala_dql_eco,bench_cycles,5610
+nantahala_dql_eco,bench_descriptors_beyond_credit,1
+nantahala_dql_eco,bench_fill_beats_during_transposed_int8,118
+nantahala_dql_eco,bench_fill_credit1_window_beats,6
+nantahala_dql_eco,bench_fill_credit4_window_beats,12
+nantahala_dql_eco,bench_first_row_latency_align0_cycles,9
+nantahala_dql_eco,bench_first_row_latency_align1_cycles,9
+nantahala_dql_eco,bench_first_row_latency_align2_cycles,9
+nantahala_dql_eco,bench_first_row_latency_align3_cycles,9
+nantahala_dql_eco,bench_first_row_latency_cycles,9
+nantahala_dql_eco,bench_old_or_new_lines_new,112
+nantahala_dql_eco,bench_old_or_new_lines_old,250
+nantahala_dql_eco,bench_old_or_new_pairs_new,24
+nantahala_dql_eco,bench_old_or_new_pairs_old,120
+nantahala_dql_eco,bench_rows_checked,3317
+nantahala_dql_eco,bench_sustained_end_ns,4950
+nantahala_dql_eco,bench_sustained_interval_pct,100
+nantahala_dql_eco,bench_sustained_max_gap_cycles,0
+nantahala_dql_eco,bench_sustained_rows,3035
+nantahala_dql_eco,bench_sustained_start_ns,2103
+nantahala_dql_eco,bench_tile_switch_idle_cycles,0
+nantahala_dql_eco,bench_untransposed_to_transposed_idle_cycles,0
+nantahala_dql_eco,cell_area_um2,9851.47
+nantahala_dql_eco,core_area_um2,31513.6
+nantahala_dql_eco,die_area_um2,33097.5
+nantahala_dql_eco,excepted_endpoints,1448
+nantahala_dql_eco,exceptions,11
+nantahala_dql_eco,hold_slack_ns,0.004883
+nantahala_dql_eco,max_delays_ns,10.9375
+nantahala_dql_eco,period_ns,0.9375
+nantahala_dql_eco,power_mw,55.6962
+nantahala_dql_eco,setup_slack_ns,0.005396
+nantahala_dql_eco,synth_cells,50890
+nantahala_dql_eco,timed_endpoints,69117
+nantahala_dql_eco,wire_length_um,457216
