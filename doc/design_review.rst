@@ -246,7 +246,8 @@ section Verification and the records in runs/.
      - The goals in the ECO configuration are derived from the change, the
        fill it covers, the dropped clock spacing rule and the r08 and r09 ECO
        routes. Only a net that DRT-1231 names loses its wire.
-     - ECO trial on the r09 layout and r11 (runs/r11_signoff.rst)
+     - ECO trials on the r09 layout (runs/eco_trials.rst), r12
+       (runs/r12_signoff.rst)
    * - 25
      - With 1.1's restart, a ring reset after an odd number of snapshots
        cleared the request toggle, which the running core took as one more
@@ -266,4 +267,4 @@ section Verification and the records in runs/.
      - The leaf drivers, and the stitch stage's tie nets, are taken in the
        order of their names, and the thread count is pinned.
      - r10 against r09 and trials on r09's databases
-       (runs/repeatability.rst), r11
+       (runs/repeatability.rst), r11 and r12 (the same final layout)

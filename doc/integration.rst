@@ -26,7 +26,8 @@ integrator it changes these:
   note gives the rules.
 * The netlist holds 116 more cells in the ring, and the views are written
   again from the ECO layout, so the timing models, SPEF, netlist and GDS are
-  new. Their figures are in runs/r11_signoff.rst.
+  new. Their figures are in runs/r12_signoff.rst. The models agree with
+  flat timing of the ECO layout within 10.1 ps (r12), as those of 1.0 do.
 
 It keeps these: the pins, their order and layers, the outline, the LEF's
 obstructions, the clocks and their tree, the port budgets, the supply pins

@@ -11,3 +11,4 @@ r09,2026-12-25,e3e481f,make signoff from a fresh clone; SIGNOFF PASS (28 checks)
 r10,2026-12-25,89bea02,make gds from a fresh clone; stopped in detailed route by hand; compared with r09 stage by stage,+10.0 (SS; global route),0.0,+10.0 (FF; global route),0 (global route),not routed,not routed,58912 placed at global route,first difference at the clock tree: leaf cuts in the order of database handles (repeatability.rst)
 e1,2026-12-25,0805c5f to eac4a7e,revision 1.1 ECO trials t1 to t6 on the r09 layout,+6.1 (SS; sign-off),0.0,+5.0 (FF; sign-off),not run,ECO route 0,9851.7 (cells),115 added,netlist names clashed; ID decode missed invalid phase states; hold-term slew 326 ps; goals revised from the command's counts (eco_trials.rst)
 r11,2026-12-25,5ed64f0,make signoff from a fresh clone; 1.0 rebuilt: SIGNOFF PASS (29; record 37 of 37 against r09) and every own check passes; ECO stage stopped on a Tcl error,+8.4 (SS),0.0,+5.0 (FF); +7.2 (SS),0 (global route),0 router; 0 judged DRC,9840.2 (cells),58912 placed,leaf cuts in name order; 1.0 figures within the record of r09; ECO address list had a stray bracket (r11_signoff.rst)
+r12,2026-12-25,a17dbf8,make signoff from a fresh clone; SIGNOFF PASS on 1.0 (29; record 37 of 37) and on the 1.1 ECO (29) and every own check and the proof pass on both,+5.4 (SS; 1.1) +8.4 (SS; 1.0),0.0,+4.9 (FF; 1.1) +5.0 (FF; 1.0),0 (global route),0 router; ECO route 0; 0 judged DRC,9851.5 (cells; 1.1),59028 placed (1.1),1.0 layout identical to r11's; ECO 116 cells added 0 moved 266 nets rerouted in 1193 s (r12_signoff.rst); release 1.1
