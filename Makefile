@@ -1,10 +1,9 @@
 # Nantahala-DQL build: model, testbench, flow and sign-off.
 SHELL := /bin/bash
 
-SIGNOFF_CONFIG ?= signoff/nantahala_dql.toml
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci function eco-function release-signoff loop-report loop-report-bad picture signoff
+.PHONY: ci function eco-function release-layout release-signoff loop-report loop-report-bad picture signoff
 
 include tb/tb.mk
 include flow/flow.mk
@@ -12,6 +11,8 @@ include flow/handoff.mk
 include scripts/checks.mk
 include eco/eco.mk
 include formal/formal.mk
+include grade_1200/grade.mk
+include grade_1200/formal.mk
 
 # FUNCTION
 # the bench on the RTL, its mutants and coverage, judged by the sign-off command
@@ -24,7 +25,8 @@ eco-function: eco-source
 	signoff run signoff/nantahala_dql_eco.toml --only $(ECO_FUNCTION_CHECKS) --out build/signoff_eco_function
 
 # CONTINUOUS INTEGRATION
-# model and vectors, four-state check, bench and mutants, then the flow through
+# model and vectors, four-state check, bench and mutants, the 1.1 and 2.0
+# benches and the counters' proofs, then for 1.0 and 2.0 the flow through
 # global placement and scan stitching with the floorplan check and early
 # sign-off on that database
 ci:
@@ -36,8 +38,13 @@ ci:
 	$(MAKE) eco-function
 	$(MAKE) proof
 	$(MAKE) proof-bad
+	$(MAKE) grade-function GRADE_FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) grade-proof
+	$(MAKE) grade-proof-bad
+	$(MAKE) grade-extra-bench-bad
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad CHECK_DB=$(FLOW_DIR)/3_stitch.odb
+	$(MAKE) grade-ci
 
 # WINDOW REQUEST LOOP
 # The one-cycle loop in func at SS, TT and FF on the final database with the
@@ -66,24 +73,27 @@ picture: $(PICTURE_DB)
 	PICTURE_DEF=$(FLOW_DIR)/picture.def PICTURE_PNG=doc/layout.png klayout -zz -r scripts/layout_picture.py
 
 # SIGN-OFF
-# The flow through GDS and the revision 1.1 ECO on its layout, then the
-# sign-off command and our own checks on both layouts, side by side. Every
-# part runs even when an earlier one fails, and the target fails if any did.
-# After a change that moves the recorded figures, run it with
-# SIGNOFF_FLAGS=--record (release 1.0) or ECO_SIGNOFF_FLAGS=--record
-# (revision 1.1) and commit runs/signoff.csv.
+# Release 1.0 and revision 2.0 are built side by side, then the revision 1.1
+# ECO on the 1.0 layout beside the 2.0 sign-off, then the 1.0 and 1.1
+# sign-off. Each part runs the sign-off command and our own checks on its
+# layout. Every part runs even when an earlier one fails, and the target
+# fails if any did. After a change that moves the recorded figures, run it
+# with SIGNOFF_FLAGS=--record (release 1.0), ECO_SIGNOFF_FLAGS=--record
+# (revision 1.1) or GRADE_SIGNOFF_FLAGS=--record (revision 2.0) and commit
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) gds
-	$(MAKE) $(FLOW_DIR)/layout.png
 	@status=0; \
-	$(MAKE) eco-layout || status=1; \
+	$(MAKE) -j2 -k release-layout grade-flow || status=1; \
+	$(MAKE) -j2 -k eco-layout grade-checks || status=1; \
 	$(MAKE) -j2 -k release-signoff eco-checks || status=1; \
 	exit $$status
+
+release-layout: gds $(FLOW_DIR)/layout.png
 
 release-signoff:
 	@status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k check-scan-shift check-clocks check-utilization check-vt check-models loop-report || status=1; \
 	exit $$status

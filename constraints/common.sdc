@@ -30,23 +30,23 @@ set ring_clock [at_mean_arrival ring_clk]
 
 # fill port
 set fill_inputs [get_ports {fill_valid fill_data[*] fill_addr[*] fill_scale}]
-set_input_delay {*}$core_clock -max 470 $fill_inputs
+set_input_delay {*}$core_clock -max $fill_budget $fill_inputs
 set_input_delay {*}$core_clock -min 0 $fill_inputs
-set_output_delay {*}$core_clock -max 470 [get_ports fill_ready]
+set_output_delay {*}$core_clock -max $fill_budget [get_ports fill_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports fill_ready]
 
 # descriptor port
 set desc_inputs [get_ports {desc_valid desc_tile desc_base[*] desc_format[*] desc_width[*] desc_groups[*] desc_transpose desc_scale_base[*] desc_tag[*]}]
-set_input_delay {*}$core_clock -max 420 $desc_inputs
+set_input_delay {*}$core_clock -max $desc_budget $desc_inputs
 set_input_delay {*}$core_clock -min 0 $desc_inputs
-set_output_delay {*}$core_clock -max 420 [get_ports desc_ready]
+set_output_delay {*}$core_clock -max $desc_budget [get_ports desc_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports desc_ready]
 
 # operand port
-set_input_delay {*}$core_clock -max 330 [get_ports op_ready]
+set_input_delay {*}$core_clock -max $op_budget [get_ports op_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports op_ready]
 set op_outputs [get_ports {op_valid op_data[*] op_tag[*] op_last}]
-set_output_delay {*}$core_clock -max 330 $op_outputs
+set_output_delay {*}$core_clock -max $op_budget $op_outputs
 set_output_delay {*}$core_clock -min 0 $op_outputs
 
 # register ring

@@ -1,5 +1,4 @@
-set core_period 937.5
-set ring_period 5000.0
+source constraints/grade.sdc
 source constraints/common.sdc
 
 # TEST INPUTS
@@ -20,4 +19,11 @@ set_false_path -setup -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
 # Hold into the SRAMs is repaired to 28 ps, 20 ps more than elsewhere. Their clock
 # wires are long, and extraction after detailed routing took 22 ps of hold
 # slack at FF from the SRAM write-data pins of the second full pass.
-set_clock_uncertainty -hold 28 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && is_clock == 1"]
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && is_clock == 1"]
+set_clock_uncertainty -hold 28 $sram_clock_pins
+# An uncertainty on a pin replaces the clock's for that pin, so the SRAMs'
+# setup uncertainty must be set here too. Releases 1.0 and 1.1 were built
+# without it and keep their layouts, so the grade gives its value.
+if {$sram_flow_setup_uncertainty > 0} {
+    set_clock_uncertainty -setup $sram_flow_setup_uncertainty $sram_clock_pins
+}

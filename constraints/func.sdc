@@ -1,5 +1,4 @@
-set core_period 937.5
-set ring_period 5000.0
+source constraints/grade.sdc
 
 # MODE
 # Scan enable is 0 in func.

@@ -1,3 +1,5 @@
+# The interfaces keep the grade's budgets against the 10 ns shift clocks.
+source constraints/grade.sdc
 set core_period 10000.0
 set ring_period 10000.0
 

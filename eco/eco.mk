@@ -42,7 +42,7 @@ $(ECO_FLOW)/eco.stamp: FORCE
 
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/eco.stamp
 	@start=$$(date +%s); \
-	$(ECO_ENV) ECO_START=$(FLOW_DIR)/6_final.odb $(OPENROAD) -exit eco/revision_1_1.tcl > $(ECO_FLOW)/logs/7_eco.log 2>&1 || \
+	$(ECO_ENV) ECO_START=$(FLOW_DIR)/6_final.odb flock $(ROUTE_LOCK) $(OPENROAD) -exit eco/revision_1_1.tcl > $(ECO_FLOW)/logs/7_eco.log 2>&1 || \
 		{ tail -20 $(ECO_FLOW)/logs/7_eco.log; exit 1; }; \
 	echo "7_eco $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW)/logs/times.txt
 	cp $(FLOW_DIR)/3_scan_chains.txt $(ECO_FLOW)/

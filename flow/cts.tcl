@@ -362,6 +362,42 @@ foreach key {gate driver driver driver} {
 }
 lassign [arrival_spread $sinks] earliest latest upper
 puts [format "cts: after balancing, from %.1f to %.1f ps at SS, 98th percentile %.1f" $earliest $latest $upper]
+
+# CODE BANKS AT THE LOOP'S LATENCY
+# Only in the 1,200 MHz grade, whose window loop is short in its bank part.
+# Each code bank's clock gets delay buffers until it arrives with the loop's
+# registers, so the bank part gains the difference and the loop's engine
+# part, which ends on those registers, is unchanged.
+if {$::env(CTS_BANKS_AT_LOOP)} {
+    set loop_clock_pins [get_pins -of_objects [get_cells {u_unpack.reserved* u_unpack.landed_count* u_unpack.head_valid*
+        u_unpack.head_keep* u_unpack.head_pop* u_unpack.fit_context* u_unpack.fit_head* u_unpack.from_context*
+        u_unpack.request_pointer* u_unpack.write_slot*}] -filter "is_clock == 1"]
+    if {![llength $loop_clock_pins]} {
+        fail "the loop's registers match nothing"
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set loop_times [lmap pin $loop_clock_pins {sink_arrival $pin}]
+    set loop_mean [expr {[tcl::mathop::+ {*}$loop_times] / [llength $loop_times]}]
+    set banks [lsort [lmap inst [get_cells u_wbuf.u_bank*.u_macro] {get_full_name $inst}]]
+    if {[llength $banks] != 4} {
+        fail "expected four code banks, found [llength $banks]"
+    }
+    foreach name $banks {
+        set pin [get_pins $name/clk]
+        set driver [tree_driver [sta::sta_to_db_pin $pin]]
+        set before [sink_arrival $pin]
+        set added 0
+        while {[sink_arrival $pin] < $loop_mean - $step / 2 && $added < 8} {
+            insert_delay [tree_input $driver]
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            incr added
+        }
+        puts [format "cts: %s clock from %.1f to %.1f ps at SS with %d delay buffers, loop registers at %.1f" \
+            $name $before [sink_arrival $pin] $added $loop_mean]
+    }
+}
 detailed_placement
 
 # TIMING REPAIR

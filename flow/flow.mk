@@ -1,23 +1,50 @@
-NUM_THREADS = 8
-FLOW_DIR ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
+
+# SPEED GRADE
+# GRADE 1066 builds releases 1.0 and 1.1, and GRADE 1200 builds revision 2.0
+# in its own tree. Every setting that differs between the grades is here.
+# The two flows run side by side, so their thread counts add up to the
+# machine's 15 cores, and each is pinned so that a run repeats.
+GRADE ?= 1066
+export GRADE
+ifeq ($(GRADE),1200)
+NUM_THREADS = 7
+FLOW_DIR ?= build/grade_1200/flow
+CHECKS_DIR ?= build/grade_1200/checks
+DESIGN_JSON ?= build/grade_1200/src/design.json
+SIGNOFF_CONFIG ?= signoff/nantahala_dql_1200.toml
+SIGNOFF_OUT ?= build/signoff_1200
+SYNTH_PERIOD_PS ?= 833.3
+CTS_BANKS_AT_LOOP = 1
+# The 2.0 logic is about 10% larger on the same die, so the band reaches two
+# points over the 55% that the plan expects.
+UTIL_BAND ?= 50 57
+else ifeq ($(GRADE),1066)
+NUM_THREADS = 8
+FLOW_DIR ?= build/flow
+DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/nantahala_dql.toml
+SIGNOFF_OUT ?= build/signoff_full
+SYNTH_PERIOD_PS ?= 937.5
+CTS_BANKS_AT_LOOP = 0
+else
+$(error unknown GRADE '$(GRADE)': 1066 or 1200)
+endif
 
 # SETTINGS BY STAGE
 SYNTH_VTS ?= LVT
-SYNTH_PERIOD_PS ?= 937.5
 PLACE_DENSITY ?= 0.62
 FLOW_SDC ?= constraints/flow.sdc
 
-RTL_FILES ?= $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json),$(wildcard rtl/*.v))
+RTL_FILES ?= $(shell jq -r '.files[]' $(DESIGN_JSON))
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) TMPDIR=/tmp \
 	RTL_FILES="$(RTL_FILES)" SYNTH_VTS="$(SYNTH_VTS)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
-	PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SDC=$(FLOW_SDC)
+	PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SDC=$(FLOW_SDC) CTS_BANKS_AT_LOOP=$(CTS_BANKS_AT_LOOP)
 OPENROAD = openroad -no_init
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl
-CONSTRAINTS = constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
+CONSTRAINTS = constraints/grade.sdc constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
 
 # A stage's stamp holds a hash of its settings and input files. It is rewritten
 # only when that hash changes, so its time stamp moves only with its content.
@@ -34,6 +61,11 @@ define run_stage
 	$(FLOW_ENV) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.txt
 endef
+
+# A detailed route of the whole block peaks at about 28 GB, so two of them
+# would not fit in the machine's 48 GB. Routing stages of both grades and the
+# revision 1.1 ECO take this lock, and the second waits for the first.
+ROUTE_LOCK = build/route.lock
 
 .PHONY: synth scan floorplan gplace stitch place cts grt route eco final gds early check-floorplan check-floorplan-bad ci-flow FORCE
 
@@ -104,7 +136,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 
 # CLOCK TREE AND TIMING REPAIR
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call stamp,$(FLOW_SDC) $(CTS_BANKS_AT_LOOP),$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,4_cts,$(OPENROAD) -exit flow/cts.tcl)
@@ -124,14 +156,16 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_grt.odb FORCE
 	$(call stamp,,$(FLOW_DIR)/5_grt.odb flow/detail_route.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
-	$(call run_stage,5_route,$(OPENROAD) -exit flow/detail_route.tcl)
+	@mkdir -p $(dir $(ROUTE_LOCK))
+	$(call run_stage,5_route,flock $(ROUTE_LOCK) $(OPENROAD) -exit flow/detail_route.tcl)
 
 # TIMING ECO ON THE ROUTED BLOCK
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
 	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.stamp
-	$(call run_stage,5_eco,$(OPENROAD) -exit flow/eco.tcl)
+	@mkdir -p $(dir $(ROUTE_LOCK))
+	$(call run_stage,5_eco,flock $(ROUTE_LOCK) $(OPENROAD) -exit flow/eco.tcl)
 	@cat $(FLOW_DIR)/5_eco_report.txt
 
 # FILL, FINAL DATABASE AND GDS
@@ -154,7 +188,7 @@ EARLY_DB ?= $(FLOW_DIR)/3_place.odb
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 
 early: $(EARLY_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(SIGNOFF_OUT)_early
 
 check-floorplan: $(CHECK_DB)
 	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) -exit scripts/check_floorplan.tcl

@@ -56,9 +56,15 @@ $(HANDOFF_SPEF) &: $(HANDOFF_INPUTS) flow/handoff_spef.tcl
 # the clk driver's delay to every arc. They count the budgets from the clock
 # edge, since the model takes no port delay, so the slacks that derate its
 # checks move with the paths inside the block alone.
-$(FLOW_DIR)/handoff_func.sdc: constraints/func.sdc constraints/common.sdc flow/handoff.mk
-	sed -e '/^source constraints\/common.sdc$$/r constraints/common.sdc' -e '/^source constraints\/common.sdc$$/d' \
+# The grade's period and budgets stand in it as numbers.
+$(FLOW_DIR)/handoff_func.sdc: constraints/func.sdc constraints/common.sdc constraints/grade.sdc flow/handoff.mk
+	@mkdir -p $(dir $@)
+	echo 'source constraints/grade.sdc; foreach name {core_period ring_period fill_budget desc_budget op_budget} {puts "set $$name [set $$name]"}' \
+		| tclsh > $@.grade
+	sed -e '/^source constraints\/grade.sdc$$/r $@.grade' -e '/^source constraints\/grade.sdc$$/d' \
+		-e '/^source constraints\/common.sdc$$/r constraints/common.sdc' -e '/^source constraints\/common.sdc$$/d' \
 		constraints/func.sdc | sed -e '/^ *set_driving_cell/d' -e 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' > $@
+	@grep -q '^set core_period [0-9]' $@ || { echo "handoff: $@ has no core period"; exit 1; }
 	@grep -q '^create_clock -name clk ' $@ || { echo "handoff: $@ has no clock clk"; exit 1; }
 	@! grep -q 'at_mean_arrival\|set_driving_cell' $@ || { echo "handoff: $@ still counts from the mean arrival or sets a driver"; exit 1; }
 
@@ -68,7 +74,7 @@ $(HANDOFF_DIR)/nantahala_dql_%.lib: $(HANDOFF_DIR)/nantahala_dql_%.spef $(FLOW_D
 		$(OPENROAD) -exit flow/handoff_model.tcl)
 
 # CONSTRAINTS
-$(HANDOFF_DIR)/nantahala_dql_%.sdc: $(HANDOFF_DIR)/nantahala_dql_SS.spef constraints/%.sdc constraints/common.sdc \
+$(HANDOFF_DIR)/nantahala_dql_%.sdc: $(HANDOFF_DIR)/nantahala_dql_SS.spef constraints/%.sdc constraints/common.sdc constraints/grade.sdc \
 		constraints/crossings.sdc flow/handoff_sdc.tcl flow/setup.tcl
 	$(call run_stage,handoff_$*_sdc,$(HANDOFF_ENV) HANDOFF_MODE=$* $(OPENROAD) -exit flow/handoff_sdc.tcl)
 
@@ -92,7 +98,7 @@ MODEL_PORTS = $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(MODEL_CHECK_DIR)/ports
 MODEL_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) MODEL_LEF=$(HANDOFF_DIR)/nantahala_dql.lef MODEL_PORTS_DIR=$(MODEL_CHECK_DIR) \
 	MODEL_WORK=$(CHECKS_DIR)/models
 
-$(MODEL_CHECK_DIR)/ports_%.txt: $(HANDOFF_DIR)/nantahala_dql_%.spef constraints/func.sdc constraints/common.sdc \
+$(MODEL_CHECK_DIR)/ports_%.txt: $(HANDOFF_DIR)/nantahala_dql_%.spef constraints/func.sdc constraints/common.sdc constraints/grade.sdc \
 		constraints/crossings.sdc flow/handoff_ports.tcl flow/setup.tcl
 	@mkdir -p $(MODEL_CHECK_DIR)
 	$(call run_stage,model_ports_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_PORTS=$@ \

@@ -102,11 +102,13 @@ if {[catch {
 }
 
 # CLOCKS AND PORT CONDITIONS
-# As in the functional constraints, with the same derates.
-create_clock -name clk -period 937.5 [get_ports clk]
+# As in the functional constraints, with the grade's period and budgets and
+# the same derates.
+source constraints/grade.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
-create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set_propagated_clock [all_clocks]
@@ -120,20 +122,20 @@ set_timing_derate -late 1.05 -net_delay
 # PORT BUDGETS
 # Pattern, clock, budget in ps and whether it counts from the mean clock
 # arrival. The first pattern that matches a port applies.
-set budgets {
-    {rst_n}          clk      0    0
-    {ring_rst_n}     ring_clk 0    0
-    {scan_en}        clk      0    0
-    {test_mode}      clk      0    0
-    {fill_*}         clk      470  1
-    {desc_*}         clk      420  1
-    {op_*}           clk      330  1
-    {ring_in_*}      ring_clk 2000 1
-    {ring_out_*}     ring_clk 2000 1
-    {scan_in\[15\]}  ring_clk 2000 1
-    {scan_out\[15\]} ring_clk 2000 1
-    {scan_*}         clk      375  1
-}
+set budgets [list \
+    {rst_n}          clk      0                              0 \
+    {ring_rst_n}     ring_clk 0                              0 \
+    {scan_en}        clk      0                              0 \
+    {test_mode}      clk      0                              0 \
+    {fill_*}         clk      $fill_budget                   1 \
+    {desc_*}         clk      $desc_budget                   1 \
+    {op_*}           clk      $op_budget                     1 \
+    {ring_in_*}      ring_clk 2000                           1 \
+    {ring_out_*}     ring_clk 2000                           1 \
+    {scan_in\[15\]}  ring_clk 2000                           1 \
+    {scan_out\[15\]} ring_clk 2000                           1 \
+    {scan_*}         clk      [expr {0.4 * $core_period}]    1 \
+]
 set clock_ports {clk ring_clk}
 
 # scan_en and test_mode are held by case analysis in func, and their arcs

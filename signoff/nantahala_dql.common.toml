@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
@@ -65,18 +57,6 @@ load_ff = 3.0
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.375]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.375]
-load_ff = 3.0
-
-[[timing.port]]
-name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
@@ -85,31 +65,6 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
-load_ff = 3.0
-
-# In shift the interfaces keep their functional budgets, against a 10 ns clock.
-[[timing.port]]
-name = "fill_*"
-modes = ["shift"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 3.0
-
-[[timing.port]]
-name = "desc_*"
-modes = ["shift"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 3.0
-
-[[timing.port]]
-name = "op_*"
-modes = ["shift"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.330]
-driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
 
 [[timing.port]]

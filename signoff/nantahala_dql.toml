@@ -1,4 +1,4 @@
-include = ["signoff/nantahala_dql.limits.toml", "signoff/nantahala_dql.common.toml"]
+include = ["signoff/nantahala_dql.limits.toml", "signoff/nantahala_dql.common.toml", "signoff/nantahala_dql.grade_1066.toml"]
 design = "design.json"
 # A flat 52,000-cell block with six SRAMs runs past the default time-outs.
 patience = 3

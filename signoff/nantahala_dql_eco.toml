@@ -1,4 +1,4 @@
-include = ["signoff/nantahala_dql.limits.toml", "signoff/nantahala_dql.common.toml"]
+include = ["signoff/nantahala_dql.limits.toml", "signoff/nantahala_dql.common.toml", "signoff/nantahala_dql.grade_1066.toml"]
 design = "build/eco/src/design.json"
 patience = 3
 

@@ -1,0 +1,2 @@
+walk(if type == "string" then sub("^build/eco/src/"; $source) else . end)
+| (.clocks[] | select(.port == "clk")) |= (.period_ns = ($period | tonumber) | .target_ns = ($period | tonumber))

@@ -1,0 +1,19 @@
+// Kit clock-gating cell as a latch and an AND, for the proof of the snapshot copies.
+module ICGx2_ASAP7_75t_R (
+    output wire GCLK,
+    input  wire ENA,
+    input  wire SE,
+    input  wire CLK
+);
+
+    reg enable_latch;
+
+    always @(*) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
