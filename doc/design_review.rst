@@ -7,7 +7,10 @@ models. A second reading of the plan added cases 12 and 13. A reading of the
 layout runs r03 to r06 against the requirements added cases 14 to 18, and a
 bench case added case 19. A reading of revision 1.1 against the requirements,
 before its ECO, added cases 20 to 24, and its bench and a rebuild of release
-1.0 added cases 25 and 26. Each row gives the
+1.0 added cases 25 and 26. A reading of revision 2.0, the 1,200 MHz grade,
+against the requirements, the 2.0 limits and the released records added
+cases 27 to 32, and its trial on the 1.1 layout and its placements added
+cases 33 and 34. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or run
 that covers it. The runs named here are the testbench runs listed in the plan's
 section Verification and the records in runs/.
@@ -268,3 +271,90 @@ section Verification and the records in runs/.
        order of their names, and the thread count is pinned.
      - r10 against r09 and trials on r09's databases
        (runs/repeatability.rst), r11 and r12 (the same final layout)
+   * - 27
+     - At 833.3 ps the window loop's bank part misses, while its engine part
+       has almost nothing left. The r12 layout timed at 833.3 ps gives the
+       bank part -66.1 ps and the engine part +4.5 ps at SS, so one more gate
+       in the engine part fails it.
+     - high
+     - The engine part takes no logic. The bank branch is shortened instead:
+       the context flag gets one kept copy per bank, each bank's request and
+       address are formed for every outcome from registers and picked by the
+       latest signal last, and the fill and corner-turn addresses reach each
+       bank's final AND-OR stage as one input. The flow can hang the code
+       banks' clocks at the loop registers' latency (a 2.0 setting of the
+       tree stage).
+     - Loop report on the 2.0 layout at SS, TT and FF
+   * - 28
+     - The spare first-row cycle was claimed twice. An opening request from a
+       queue-head register gives the first row at E+10, and a fourth lane
+       stage on top gives E+11.
+     - high
+     - The lanes keep their stages, with the normalizing shift and the
+       special cases moved from the decode stage to the multiply stage. The
+       descriptor path meets timing without the spare cycle.
+     - First-row latency goal in the bench (9 cycles at every alignment on
+       the 2.0 RTL)
+   * - 29
+     - The plan's path list missed the paths that limit release 1.0
+       (``read_index`` to the row codes, the corner-turn format to the bank
+       addresses, the merge select to the lanes). The r12 layout at 833.3 ps
+       also shows why ``merge_select`` reaches the bank addresses: synthesis
+       merged ``current_cturn`` into its kept copy, and ``request_active``
+       into ``from_context``, so neither copy existed in 1.0 or 1.1.
+     - high
+     - Both registers of each pair carry keep. The merge select has a copy for
+       each group of four lanes, the corner-turn array has registered column
+       and row selects for each column group, and the corner-turn's staged
+       format reaches only its port.
+     - Path table of the 2.0 trial (runs/r13_grade_trial.rst)
+   * - 30
+     - The descriptor port keeps 44.8% of the period outside the block, so
+       ``desc_base`` to the head's bank addresses has 432 ps inside at
+       833.3 ps and was -45.5 ps on the r12 layout.
+     - medium
+     - The bank and the low address bit of each first-row line come from the
+       line's three low bits, and the increment of the upper bits runs beside
+       them, picked by a carry per bank. No cycle is added.
+     - Path table of the 2.0 trial, and the sign-off command's port items on
+       the 2.0 layout
+   * - 31
+     - A counter split into a low part and a registered carry reads
+       0x0000_0000 after 0x0000_FFFF and an event, so the step property as
+       written fails.
+     - low
+     - The 2.0 counters count by bytes, each with a registered flag that is
+       set while the byte is all ones, so the count register itself is exact
+       at every edge and the snapshot copies it unchanged. The properties are
+       bound to the copied value, and a variant without the carry between
+       bytes must fail.
+     - ``make grade-proof`` and ``make grade-proof-bad``
+       (runs/proof_counters_1200.rst)
+   * - 32
+     - The shared sign-off file gave the scan ports' budgets in nanoseconds
+       for 937.5 ps.
+     - low
+     - The budgets for the scan ports in func and for the interfaces in shift
+       moved into a file for each grade, and the 2.0 configuration sets 40% of
+       833.3 ps. The SDC takes 40% of the grade's period.
+     - The sign-off command's port items on the 2.0 layout
+   * - 33
+     - The flow's SDC sets a hold uncertainty on the SRAM clock pins, which
+       replaces the clock's uncertainty there, so the flow timed every SRAM
+       input with no setup uncertainty. Sign-off reads the mode SDC and
+       counts it. On the second 2.0 placement the flow read -30.0 ps where
+       the functional SDC gave -58.0 ps on the same path.
+     - medium
+     - The grade setting gives the SRAM pins' setup uncertainty in the flow's
+       SDC, 28 ps for 2.0. Releases 1.0 and 1.1 keep their layouts and were
+       signed off with the uncertainty counted.
+     - Placed timing of the 2.0 trial (runs/r13_grade_trial.rst)
+   * - 34
+     - The fill's bank request and address came out of the read pointer's
+       multiplexers and through the arbitration into the chip enables, -63.7
+       ps at the first 2.0 placement.
+     - medium
+     - The head entry's request and address are registers, loaded from the
+       entry that heads the buffer after the edge. Assertions compare them
+       with the multiplexer's value.
+     - Placed timing of the 2.0 trial, and the bench on the 2.0 RTL

@@ -461,6 +461,50 @@ lane scales hold 5,732, the lanes 3,456, the skid 1,569, the untransposed
 engine 1,260, the fill path 845, the ring 258 and the control the rest (unit
 syntheses). Run records r01 and r02 in runs/ give the trial figures.
 
+Speed grade 1,200 MHz
+---------------------
+
+Revision 2.0 is the function of revision 1.1 at 833.3 ps (1,200 MHz), for
+compute units on the 9,600 MT/s memory. It keeps the die, the pins and their
+order, the SRAMs and their floorplan, and every cycle of the interface: the
+first row still leaves 9 cycles after acceptance and one row a cycle is
+sustained. ``GRADE`` selects the grade in make and in the constraints
+(``constraints/grade.sdc``), and the 2.0 modules are whole files in
+``grade_1200/rtl`` that replace those of the 1.1 RTL.
+
+==================================================== ======================
+Item                                                 Figure
+==================================================== ======================
+core period                                          833.3 ps
+fill, descriptor, operand budgets outside the block  418.4, 373.4, 293.4 ps
+fill, descriptor, operand budgets inside the block   386.9, 431.9, 511.9 ps
+scan port budgets outside the block (40%)            333.3 ps
+ring port budgets, uncertainties, skew, insertion    as 1.0
+cells after synthesis (r13)                          51,590
+flops after synthesis (r13)                          13,572
+placed cells (estimate, 16% over synthesis as 1.0)   about 59,800
+SRAM power for IR drop (scaled with the clock)       3.94 and 1.35 mW
+==================================================== ======================
+
+The outside budgets keep the 1,066 MHz grade's share of the period (50.2,
+44.8 and 35.2%), rounded up to 0.1 ps. Against 1.0 every path loses 104 ps,
+so the 2.0 modules take logic off the paths that were within that of
+critical in the routed 1.1 layout:
+
+* The window loop stays one cycle with no exception. Its engine part takes
+  no logic. Its bank part gets a context copy per bank, each bank's request
+  and address formed for every outcome and picked last, and the fill and
+  corner-turn address as one input of each bank's final AND-OR stage.
+* Register copies carry keep on both the original and the copy, because
+  synthesis merges equal flops otherwise. The merge select has one copy per
+  group of four lanes, and the corner-turn array one set of column and row
+  selects per column group.
+* The lanes keep their stages. The decode stage ends at the magnitude and
+  its leading one, and the multiply stage takes the normalizing shift.
+* The interval counters count by bytes with a registered all-ones flag per
+  byte, so the count is exact at every edge.
+* The fill's write data, bank request and line address leave registers.
+
 Sign-off levels
 ---------------
 
