@@ -19,6 +19,7 @@ the west side, scale banks beside them, lanes against the east edge.
 | Release | What it is | Layout from | Verdict |
 | --- | --- | --- | --- |
 | 1.1 | the register ring's interval counters restart at each snapshot and stop at 0xFFFF_FFFF, `ID` reads 0xD2; made as an ECO on the routed 1.0 database | commit a17dbf8, run r12 (runs/r12_signoff.rst) | `make signoff` SIGNOFF PASS on both layouts with every own check and the proof; `signoff run --release` on the ECO configuration SIGNOFF PASS, 30 checks, record 37 of 37 |
+| 2.0 | the function of 1.1 at 833.3 ps (1,200 MHz) in the same die and pins, from its own RTL modules (`grade_1200/rtl`) and the shared flow | not released: see Revision 2.0 below | open |
 | 1.0 | the first signed-off layout | commit e3e481f, run r09 (runs/r09_signoff.rst) | `make signoff` SIGNOFF PASS with every own check; `signoff run --release` SIGNOFF PASS, 29 checks, record 37 of 37 |
 
 The integrator's views are those of release 1.1: `make signoff` (or `make
@@ -26,6 +27,22 @@ eco-signoff` on a built 1.0 layout) writes them to `build/eco/flow/handoff/`,
 beside the 1.0 views in `build/flow/handoff/`. Pins, pin order, outline,
 clocks, budgets and the LEF's obstructions are those of 1.0
 (doc/integration.rst, section Revision 1.1).
+
+## Revision 2.0
+
+Revision 2.0 is the 1,200 MHz speed grade: the function of release 1.1 at
+833.3 ps, with the die, pins and pin order of release 1.0, for compute units
+on the 9,600 MT/s memory. `make grade-signoff` builds it from the RTL to GDS
+under `build/grade_1200/` and runs its sign-off configuration
+(`signoff/nantahala_dql_1200.toml`) and our own checks. It is not signed off.
+
+| Step | State | Run, commit |
+| --- | --- | --- |
+| trial on the routed 1.1 layout at 833.3 ps | 373 endpoints under -42 ps, in 32 groups; loop bank part -66.1 ps at SS (runs/r13_grade_trial.rst) | r13, f0db201 |
+| RTL for 833.3 ps, placed on the 1.0 floorplan | placed SS slack from -102.9 ps (1.1 RTL) to -40.8 ps, within 5% of the period | r13, f0db201 |
+| function on the 2.0 RTL | bench 16 of 16, first row 9 cycles, sustained 100%; mutants 30 of 30 and 19 of 20 (with the extra bench; 29 of 30 on the locked bench alone); coverage 100% of lines, 99.79% of branches | r13, f0db201 |
+| counters' proof on the 2.0 ring | 12 properties proved; the variant without the carry between bytes fails (`make grade-proof-bad`) | r13, f0db201 |
+| first full pass, closure, hand-off, release | not done yet | |
 
 ## Targets and results, release 1.1
 
