@@ -251,3 +251,23 @@ within the record's tolerance only, as they did for r09 and the other host's
 rebuild. r11's 1.0 layout is a new layout against r09's (the leaf cuts now
 follow names), and its sign-off figures lie within the record of r09
 (runs/r11_signoff.rst).
+
+The speed-grade setting
+-----------------------
+
+Revision 2.0 shares the flow, so its settings are selected by ``GRADE`` and
+the 1.0 build takes the values it was built with: the same constraints, no
+bank clock step in the tree stage, and no setup uncertainty at the SRAM pins
+in the flow's SDC. Two checks show that the 1.0 layout did not move.
+
+* The mode SDCs as the timer writes them (``flow/handoff_sdc.tcl``) on the r12
+  1.0 layout are identical, line for line, with the new constraint files and
+  ``GRADE=1066`` in func and in shift.
+* ``make grt`` of release 1.0 at commit 8458e08 into a folder of its own, on
+  8 threads, gave the same synthesized netlist as r12, the same placed
+  timing (-14.4 ps, -116.9 ps TNS), and a global-routed database whose DEF
+  equals r12's apart from its header, with the same stage report.
+
+Detailed routing and the later stages were not rerun for this check. They
+read only that database and the unchanged stage scripts, and r11 and r12
+show that they repeat at 8 threads.
