@@ -161,6 +161,12 @@ set pins_before [net_pins $block]
 # margin.
 set hold_margin 5.0
 global_route -start_incremental
+# Only in the 1,200 MHz grade: the extracted r13 layout had two nets over the
+# slew limit at SS, long wires that the placement estimates had missed, so
+# the electrical repair runs once more on the extracted route.
+if {$::env(ECO_REPAIR_DESIGN)} {
+    repair_design
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 
@@ -263,13 +269,49 @@ while {$rerouted > 0 && [catch {tee -variable messages [list detailed_route -out
     puts "eco: rerouting [[$iterm getNet] getName] for pin access at $pin_name"
 }
 
-set markers 0
-if {[file exists $out/5_eco_drc.rpt]} {
-    set file [open $out/5_eco_drc.rpt]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type*" [string trim $line]]} { incr markers }
+# Markers, and the nets that they name, in the router's report
+proc route_markers {report} {
+    set markers 0
+    set nets {}
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach line [split [read $file] "\n"] {
+            set line [string trim $line]
+            if {[string match "violation type*" $line]} { incr markers }
+            if {[string match "srcs:*" $line]} {
+                foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                    lappend nets $name
+                }
+            }
+        }
+        close $file
     }
-    close $file
+    return [list $markers [lsort -unique $nets]]
+}
+
+# An incremental route does not rip up the nets beside a rerouted one, and
+# the 2.0 layout of run r13 kept five shorts with them through every
+# iteration. Each net that a marker names loses its wire, and the route runs
+# again, twice at most.
+lassign [route_markers $out/5_eco_drc.rpt] markers marked_nets
+set rounds 0
+while {$markers > 0 && $rounds < 2} {
+    foreach name $marked_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            fail "detailed_route: marker on unknown net $name"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $markers markers left, rerouting [llength $marked_nets] nets: $marked_nets"
+    incr rerouted [llength $marked_nets]
+    file delete -force $out/5_eco_drc.rpt
+    detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1
+    lassign [route_markers $out/5_eco_drc.rpt] markers marked_nets
+    incr rounds
 }
 puts "eco: detailed route left $markers violations"
 

@@ -13,3 +13,4 @@ e1,2026-12-25,0805c5f to eac4a7e,revision 1.1 ECO trials t1 to t6 on the r09 lay
 r11,2026-12-25,5ed64f0,make signoff from a fresh clone; 1.0 rebuilt: SIGNOFF PASS (29; record 37 of 37 against r09) and every own check passes; ECO stage stopped on a Tcl error,+8.4 (SS),0.0,+5.0 (FF); +7.2 (SS),0 (global route),0 router; 0 judged DRC,9840.2 (cells),58912 placed,leaf cuts in name order; 1.0 figures within the record of r09; ECO address list had a stray bracket (r11_signoff.rst)
 r12,2026-12-25,a17dbf8,make signoff from a fresh clone; SIGNOFF PASS on 1.0 (29; record 37 of 37) and on the 1.1 ECO (29) and every own check and the proof pass on both,+5.4 (SS; 1.1) +8.4 (SS; 1.0),0.0,+4.9 (FF; 1.1) +5.0 (FF; 1.0),0 (global route),0 router; ECO route 0; 0 judged DRC,9851.5 (cells; 1.1),59028 placed (1.1),1.0 layout identical to r11's; ECO 116 cells added 0 moved 266 nets rerouted in 1193 s (r12_signoff.rst); release 1.1
 r13,2026-12-25,f0db201,2.0 trial: routed 1.1 at 833.3 ps; 2.0 RTL synthesized and placed on the 1.0 floorplan,-40.8 (SS; placement; func SDC),-315.8 (flow),not timed (ideal clocks),not routed,not routed,7941.2 (synthesized),51590 synthesized,routed 1.1 at 833.3: 373 endpoints under -42 ps; placed 2.0 from -102.9 to -40.8 ps in four RTL steps; bench 16/16 mutants 30/30 19/20 coverage 100/99.79 (r13_grade_trial.rst)
+r14,2026-12-25,f0db201,2.0 first full pass: RTL to GDS; sign-off FAIL (27 passed; ir electrical record),+9.2 (SS),0.0,+5.5 (FF); +12.1 (SS),0 (global route),0 router after route; 5 markers after the ECO route; 0 judged DRC,9951.4 (cells),58990 placed,VSS drop 2.13% at the clock root beside the banks' east edge; 2 slew pins at SS; loop closed +79.8/+81.4 ps at SS; own checks pass (r14_grade_first_pass.rst)

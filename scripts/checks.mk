@@ -91,7 +91,8 @@ check-clocks:
 	@test -n "$(CLOCK_SESSIONS)" || { echo "check-clocks: no corner or mode given"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/clocks
 	@rm -f $(CHECKS_DIR)/clocks/*.status $(CHECKS_DIR)/clocks/*.log
-	@$(MAKE) --no-print-directory -f $(CHECKS_MK) -j4 $(addprefix clock-session-,$(CLOCK_SESSIONS))
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) -j4 CHECKS_DIR=$(CHECKS_DIR) CLOCK_DB=$(CLOCK_DB) \
+		CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(addprefix clock-session-,$(CLOCK_SESSIONS))
 	@failed=""; \
 	for session in $(CLOCK_SESSIONS); do \
 		log=$(CHECKS_DIR)/clocks/$$session.log; \
