@@ -9,8 +9,8 @@ bench case added case 19. A reading of revision 1.1 against the requirements,
 before its ECO, added cases 20 to 24, and its bench and a rebuild of release
 1.0 added cases 25 and 26. A reading of revision 2.0, the 1,200 MHz grade,
 against the requirements, the 2.0 limits and the released records added
-cases 27 to 32, and its trial on the 1.1 layout and its placements added
-cases 33 and 34. Each row gives the
+cases 27 to 32, and its trial on the 1.1 layout, its placements and its
+first full passes added cases 33 to 35. Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or run
 that covers it. The runs named here are the testbench runs listed in the plan's
 section Verification and the records in runs/.
@@ -358,3 +358,16 @@ section Verification and the records in runs/.
        entry that heads the buffer after the edge. Assertions compare them
        with the multiplexer's value.
      - Placed timing of the 2.0 trial, and the bench on the 2.0 RTL
+   * - 35
+     - At 1,200 MHz the clock root and the buffers above the registers'
+       subtree, placed by the tree builder at the rows' ends beside the code
+       banks, draw their current over 7 um of M1 and M2 to the nearest core
+       strap, because the strap on the macros' side lies inside their grid.
+       Static drop on VSS was 2.13% there in r14 and r15.
+     - high
+     - In the 1,200 MHz grade the tree stage moves the top five levels of
+       the tree and their dummy loads 8 um clear of any macro's side. The
+       flow's own estimate on the tree fell from 20.2 to 15.0 mV. Open until
+       a routed layout is signed off.
+     - The sign-off command's static drop on the next 2.0 layout
+       (runs/r15_grade_closure.rst)

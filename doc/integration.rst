@@ -9,6 +9,8 @@ Measured figures come from run r09, ``make signoff`` on a fresh clone of
 commit e3e481f, and this layout passed sign-off in r09 (release 1.0).
 Revision 1.1 is an ECO of the release 1.0 layout that changes the register
 ring's counters and ``ID`` and nothing at the pins (see Revision 1.1).
+Revision 2.0 runs the same function at 833.3 ps in the same die and pins and
+is not signed off yet (see Revision 2.0, the 1,200 MHz grade).
 Integrate the revision 1.1 views. Limits are the specification's
 (Nantahala-DQL plan, Nantahala-DQL interface).
 
@@ -35,6 +37,57 @@ and the power limits. No flop is added or removed, and the scan chains are
 those of 1.0. ``make handoff`` writes the 1.0 views to
 ``build/flow/handoff/`` and ``make eco-signoff`` writes the 1.1 views to
 ``build/eco/flow/handoff/``, and the model check runs on both.
+
+Revision 2.0, the 1,200 MHz grade
+---------------------------------
+
+Revision 2.0 is the same block at 833.3 ps, for compute units on the 9,600
+MT/s memory. It is not signed off yet: the r15 layout passes every sign-off
+check but the static drop on VSS (2.13% against 2%), and its views are
+delivered for trial integration only. ``make grade-signoff`` builds it and
+writes its views to ``build/grade_1200/flow/handoff/``, with the same file
+names as 1.0.
+
+It keeps these: the die, the pins, their shapes, layers and order (the
+sign-off command's frozen check against the release 1.0 database), the
+supply pins and grid, the function and registers of revision 1.1 (``ID``
+reads 0xD2), the resets, the 16 scan chains and the ring clock with its
+budgets. The first row still leaves 9 cycles after a descriptor is accepted,
+7.5 ns at 833.3 ps.
+
+It changes these. The budgets count, as in 1.0, from the mean clock arrival
+at the port registers, and the delivered SDC carries them as numbers.
+
+==================== ============ =============== ============== =============
+Interface            Clock        Outside, max    Setup          Inside the
+                                  (ps)            uncertainty    block (ps)
+                                                  (ps)
+==================== ============ =============== ============== =============
+fill                 ``clk``      418.4           28             386.9
+descriptor           ``clk``      373.4           28             431.9
+operand              ``clk``      293.4           28             511.9
+scan 0 to 14, func   ``clk``      333.3 (40%)     28             472.0
+register ring        ``ring_clk`` 2,000           150            2,850
+==================== ============ =============== ============== =============
+
+==================================================== =========================
+Figure (r15)                                         Value
+==================================================== =========================
+period of ``clk``                                    833.3 ps
+``clk`` mean insertion at the flops, SS / TT / FF    284.1 / 221.8 / 189.4 ps
+``clk`` skew at the flops, SS / TT / FF              67.1 / 54.0 / 49.3 ps
+power (workload, TT)                                 62.75 mW
+current at 0.7 V (TT)                                89.6 mA
+current at 0.63 V (SS), if the same power            99.6 mA
+128 instances at TT                                  8.03 W, 11.5 A
+static drop, VDD and VSS                             1.64% and 2.13%
+cells                                                58,992
+==================================================== =========================
+
+The timing models are new and agree with flat timing of the r15 layout
+within 10.5 ps (``make check-models``), and the netlist, SPEF and GDS are
+new. A compute unit that takes the 2.0 views must be timed against the 2.0
+budgets above and balance its tree to the 2.0 mean arrival.
 
 Outline
 -------

@@ -30,6 +30,55 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
+# CLOCK ROOT OFF THE MACROS' EDGES
+# Only in the 1,200 MHz grade. The tree builder put the root buffers of r14
+# at the rows' ends beside the code banks, where the rails reach the next
+# core strap 7 um away on one side only, and static drop on VSS reached
+# 2.13% there. The top five levels of the tree (the root, the tree above the
+# registers' subtree and its root), with the dummy loads on their nets, move
+# out to 8 um from any macro's side.
+if {$::env(CTS_ROOT_OFF_MACROS)} {
+    set dbu [$block getDbUnitsPerMicron]
+    set keep_out [expr {8 * $dbu}]
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+    }
+    set level_nets [list [$block findNet clk]]
+    set top_cells {}
+    for {set level 0} {$level < 5} {incr level} {
+        set next_nets {}
+        foreach net $level_nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+                lappend top_cells $inst
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend next_nets $output }
+            }
+        }
+        set level_nets $next_nets
+    }
+    foreach inst [lsort -unique $top_cells] {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        foreach box $macro_boxes {
+            if {$y + [[$inst getMaster] getHeight] < [$box yMin] || $y > [$box yMax]} continue
+            if {$x >= [$box xMax] && $x - [$box xMax] < $keep_out} {
+                set x [expr {[$box xMax] + $keep_out}]
+            } elseif {$x + $width <= [$box xMin] && [$box xMin] - $x - $width < $keep_out} {
+                set x [expr {[$box xMin] - $keep_out - $width}]
+            }
+        }
+        if {$x != [lindex [$inst getLocation] 0]} {
+            puts [format "cts: %s moved from %.2f to %.2f um, away from the macros" [$inst getName] \
+                [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double($x) / $dbu}]]
+            $inst setLocation $x $y
+        }
+    }
+}
+
 # Each SRAM gets a buffer of its own at its clock pin, driven from the net
 # above the nearest leaf of the ungated tree, so that it sits level with
 # the leaf buffers. The ungated leaves do not reach the northern banks, and

@@ -17,6 +17,7 @@ SIGNOFF_CONFIG ?= signoff/nantahala_dql_1200.toml
 SIGNOFF_OUT ?= build/signoff_1200
 SYNTH_PERIOD_PS ?= 833.3
 CTS_BANKS_AT_LOOP = 1
+CTS_ROOT_OFF_MACROS = 1
 ECO_REPAIR_DESIGN = 1
 # The 2.0 logic is about 10% larger on the same die, so the band reaches two
 # points over the 55% that the plan expects.
@@ -29,6 +30,7 @@ SIGNOFF_CONFIG ?= signoff/nantahala_dql.toml
 SIGNOFF_OUT ?= build/signoff_full
 SYNTH_PERIOD_PS ?= 937.5
 CTS_BANKS_AT_LOOP = 0
+CTS_ROOT_OFF_MACROS = 0
 ECO_REPAIR_DESIGN = 0
 else
 $(error unknown GRADE '$(GRADE)': 1066 or 1200)
@@ -43,7 +45,7 @@ RTL_FILES ?= $(shell jq -r '.files[]' $(DESIGN_JSON))
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) TMPDIR=/tmp \
 	RTL_FILES="$(RTL_FILES)" SYNTH_VTS="$(SYNTH_VTS)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
-	PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SDC=$(FLOW_SDC) CTS_BANKS_AT_LOOP=$(CTS_BANKS_AT_LOOP) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
+	PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SDC=$(FLOW_SDC) CTS_BANKS_AT_LOOP=$(CTS_BANKS_AT_LOOP) CTS_ROOT_OFF_MACROS=$(CTS_ROOT_OFF_MACROS) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
 OPENROAD = openroad -no_init
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl
 CONSTRAINTS = constraints/grade.sdc constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
@@ -138,7 +140,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 
 # CLOCK TREE AND TIMING REPAIR
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$(FLOW_SDC) $(CTS_BANKS_AT_LOOP),$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call stamp,$(FLOW_SDC) $(CTS_BANKS_AT_LOOP) $(CTS_ROOT_OFF_MACROS),$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,4_cts,$(OPENROAD) -exit flow/cts.tcl)

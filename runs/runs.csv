@@ -14,3 +14,5 @@ r11,2026-12-25,5ed64f0,make signoff from a fresh clone; 1.0 rebuilt: SIGNOFF PAS
 r12,2026-12-25,a17dbf8,make signoff from a fresh clone; SIGNOFF PASS on 1.0 (29; record 37 of 37) and on the 1.1 ECO (29) and every own check and the proof pass on both,+5.4 (SS; 1.1) +8.4 (SS; 1.0),0.0,+4.9 (FF; 1.1) +5.0 (FF; 1.0),0 (global route),0 router; ECO route 0; 0 judged DRC,9851.5 (cells; 1.1),59028 placed (1.1),1.0 layout identical to r11's; ECO 116 cells added 0 moved 266 nets rerouted in 1193 s (r12_signoff.rst); release 1.1
 r13,2026-12-25,f0db201,2.0 trial: routed 1.1 at 833.3 ps; 2.0 RTL synthesized and placed on the 1.0 floorplan,-40.8 (SS; placement; func SDC),-315.8 (flow),not timed (ideal clocks),not routed,not routed,7941.2 (synthesized),51590 synthesized,routed 1.1 at 833.3: 373 endpoints under -42 ps; placed 2.0 from -102.9 to -40.8 ps in four RTL steps; bench 16/16 mutants 30/30 19/20 coverage 100/99.79 (r13_grade_trial.rst)
 r14,2026-12-25,f0db201,2.0 first full pass: RTL to GDS; sign-off FAIL (27 passed; ir electrical record),+9.2 (SS),0.0,+5.5 (FF); +12.1 (SS),0 (global route),0 router after route; 5 markers after the ECO route; 0 judged DRC,9951.4 (cells),58990 placed,VSS drop 2.13% at the clock root beside the banks' east edge; 2 slew pins at SS; loop closed +79.8/+81.4 ps at SS; own checks pass (r14_grade_first_pass.rst)
+r15,2026-12-25,a4be2bf,2.0 from the ECO stage of r14 with repair_design and marker reroutes; sign-off FAIL (28 passed; ir),+21.6 (SS),0.0,+5.5 (FF); +10.3 (SS),0 (global route),50 router markers after the ECO route; 0 sign-off shorts; 0 judged DRC,9951.6 (cells),58992 placed,slew fixed; VSS drop 2.133% at the clock root; own checks and proof pass; figures recorded (r15_grade_closure.rst)
+r16,2026-12-25,working tree after a4be2bf,2.0 from the tree stage with the clock root moved 8 um off the macros; stopped at global route,-0.3 (SS; global route),-0.3,+9.8 (FF; global route),0 (global route),not routed,not routed,58990 placed (r14),flow's own static drop on the tree 15.0 mV VSS against 20.2 mV on r14 (r15_grade_closure.rst)

@@ -34,6 +34,41 @@ nantahala_dql,setup_slack_ns,0.006405
 nantahala_dql,synth_cells,50877
 nantahala_dql,timed_endpoints,69117
 nantahala_dql,wire_length_um,456316
+nantahala_dql_1200,bench_cycles,5643
+nantahala_dql_1200,bench_descriptors_beyond_credit,1
+nantahala_dql_1200,bench_fill_beats_during_transposed_int8,118
+nantahala_dql_1200,bench_fill_credit1_window_beats,6
+nantahala_dql_1200,bench_fill_credit4_window_beats,12
+nantahala_dql_1200,bench_first_row_latency_align0_cycles,9
+nantahala_dql_1200,bench_first_row_latency_align1_cycles,9
+nantahala_dql_1200,bench_first_row_latency_align2_cycles,9
+nantahala_dql_1200,bench_first_row_latency_align3_cycles,9
+nantahala_dql_1200,bench_first_row_latency_cycles,9
+nantahala_dql_1200,bench_old_or_new_lines_new,105
+nantahala_dql_1200,bench_old_or_new_lines_old,257
+nantahala_dql_1200,bench_old_or_new_pairs_new,20
+nantahala_dql_1200,bench_old_or_new_pairs_old,124
+nantahala_dql_1200,bench_rows_checked,3317
+nantahala_dql_1200,bench_sustained_end_ns,4405
+nantahala_dql_1200,bench_sustained_interval_pct,100
+nantahala_dql_1200,bench_sustained_max_gap_cycles,0
+nantahala_dql_1200,bench_sustained_rows,3035
+nantahala_dql_1200,bench_sustained_start_ns,1874
+nantahala_dql_1200,bench_tile_switch_idle_cycles,0
+nantahala_dql_1200,bench_untransposed_to_transposed_idle_cycles,0
+nantahala_dql_1200,cell_area_um2,9951.56
+nantahala_dql_1200,core_area_um2,31513.6
+nantahala_dql_1200,die_area_um2,33097.5
+nantahala_dql_1200,excepted_endpoints,1780
+nantahala_dql_1200,exceptions,11
+nantahala_dql_1200,hold_slack_ns,0.005486
+nantahala_dql_1200,max_delays_ns,10.8333
+nantahala_dql_1200,period_ns,0.8333
+nantahala_dql_1200,power_mw,62.75
+nantahala_dql_1200,setup_slack_ns,0.0216
+nantahala_dql_1200,synth_cells,51590
+nantahala_dql_1200,timed_endpoints,70445
+nantahala_dql_1200,wire_length_um,489272
 nantahala_dql_eco,bench_cycles,5610
 nantahala_dql_eco,bench_descriptors_beyond_credit,1
 nantahala_dql_eco,bench_fill_beats_during_transposed_int8,118

@@ -19,7 +19,7 @@ the west side, scale banks beside them, lanes against the east edge.
 | Release | What it is | Layout from | Verdict |
 | --- | --- | --- | --- |
 | 1.1 | the register ring's interval counters restart at each snapshot and stop at 0xFFFF_FFFF, `ID` reads 0xD2; made as an ECO on the routed 1.0 database | commit a17dbf8, run r12 (runs/r12_signoff.rst) | `make signoff` SIGNOFF PASS on both layouts with every own check and the proof; `signoff run --release` on the ECO configuration SIGNOFF PASS, 30 checks, record 37 of 37 |
-| 2.0 | the function of 1.1 at 833.3 ps (1,200 MHz) in the same die and pins, from its own RTL modules (`grade_1200/rtl`) and the shared flow | not released: see Revision 2.0 below | open |
+| 2.0 | the function of 1.1 at 833.3 ps (1,200 MHz) in the same die and pins, from its own RTL modules (`grade_1200/rtl`) and the shared flow | run r15 (runs/r15_grade_closure.rst); not released | not signed off: static drop on VSS 2.13% against 2%, on the pending list; every other sign-off check and every own check passes |
 | 1.0 | the first signed-off layout | commit e3e481f, run r09 (runs/r09_signoff.rst) | `make signoff` SIGNOFF PASS with every own check; `signoff run --release` SIGNOFF PASS, 29 checks, record 37 of 37 |
 
 The integrator's views are those of release 1.1: `make signoff` (or `make
@@ -33,16 +33,58 @@ clocks, budgets and the LEF's obstructions are those of 1.0
 Revision 2.0 is the 1,200 MHz speed grade: the function of release 1.1 at
 833.3 ps, with the die, pins and pin order of release 1.0, for compute units
 on the 9,600 MT/s memory. `make grade-signoff` builds it from the RTL to GDS
-under `build/grade_1200/` and runs its sign-off configuration
-(`signoff/nantahala_dql_1200.toml`) and our own checks. It is not signed off.
+under `build/grade_1200/` (the modules of `grade_1200/rtl` replace those of
+the 1.1 RTL, and `GRADE=1200` selects its settings in `flow/flow.mk` and
+`constraints/grade.sdc`), then runs its sign-off configuration
+(`signoff/nantahala_dql_1200.toml`), our own checks and the counters' proof.
 
-| Step | State | Run, commit |
+It is **not signed off**. On the r15 layout the sign-off command passes 28
+checks and fails one: static drop on VSS is 2.13% against 2%
+(`signoff/pending`). The fix, the clock root moved 8 um off the macros'
+sides, is in the flow since the commit after r15 and was measured only by the
+flow's own estimate on the clock tree (runs/r15_grade_closure.rst). The views
+that `make grade-signoff` writes are for trial integration only.
+
+![Routed layout of revision 2.0, run r15](doc/layout_2_0.png)
+
+The r15 layout (signal metal M2 to M7 and the SRAMs) keeps the 1.0
+floorplan: code banks in two columns on the west side, the engines between
+the banks' pin edge and the lanes, lanes against the east edge. Global route
+had no overflow.
+
+Every figure below comes from run r15: the r14 layout of commit f0db201
+(runs/r14_grade_first_pass.rst) taken again from its ECO stage with the flow
+of commit a4be2bf, then `make grade-checks GRADE_SIGNOFF_FLAGS=--record`.
+
+| Target (specification) | Measured | Run |
 | --- | --- | --- |
-| trial on the routed 1.1 layout at 833.3 ps | 373 endpoints under -42 ps, in 32 groups; loop bank part -66.1 ps at SS (runs/r13_grade_trial.rst) | r13, f0db201 |
-| RTL for 833.3 ps, placed on the 1.0 floorplan | placed SS slack from -102.9 ps (1.1 RTL) to -40.8 ps, within 5% of the period | r13, f0db201 |
-| function on the 2.0 RTL | bench 16 of 16, first row 9 cycles, sustained 100%; mutants 30 of 30 and 19 of 20 (with the extra bench; 29 of 30 on the locked bench alone); coverage 100% of lines, 99.79% of branches | r13, f0db201 |
-| counters' proof on the 2.0 ring | 12 properties proved; the variant without the carry between bytes fails (`make grade-proof-bad`) | r13, f0db201 |
-| first full pass, closure, hand-off, release | not done yet | |
+| function of revision 1.1, bit-exact | the locked 1.1 bench passes its 12 runs on the RTL, and on the synthesized and final netlists | r15 |
+| one row per cycle sustained | 100% over 3035 rows, longest gap 0 cycles | r15 |
+| first row at most 10 cycles after acceptance | 9 cycles at every alignment | r15 |
+| mutants (85% of 30, 70% of 20 in control) | 100% and 95% with the extra bench; 96.7% and 95% by the locked bench alone, which binds at a release | r15 |
+| coverage 90% of lines and branches | 100% of lines, 99.79% of branches | r15 |
+| core clock 833.3 ps met at SS with 5% OCV | setup +21.6 ps at SS, +146.5 at TT, +204.6 at FF (func, sign-off command) | r15 |
+| hold met at FF (and SS), 8 ps uncertainty | +5.5 ps at FF, +9.9 at TT, +10.3 at SS, both modes | r15 |
+| window loop closed with no exception | engine part +79.8 ps, bank part +81.4 ps at SS; closed at TT and FF; no exception names the loop (loop report) | r15 |
+| scan shift at 100 MHz | setup +4208.1 ps at SS; 16 chains shift on the final netlist (own check) | r15 |
+| clock skew 80 ps, insertion 350 ps | skew 67.1 / 54.0 / 49.3 ps, insertion at most 322.0 / 252.1 / 217.3 ps at SS / TT / FF (own check) | r15 |
+| clock-pin slew 60 ps | 35.0 ps (sign-off clocks check) | r15 |
+| port registers within 5% of the period of the mean arrival | 28.1 ps at most, of 41.7 | r15 |
+| port budgets, 50.2% / 44.8% / 35.2% of the period outside | 418.4 / 373.4 / 293.4 ps outside (sign-off sdc check); every slack item passes, output setup +54.7 ps at SS | r15 |
+| SLVT at most 25% of cells | 3.7% | r15 |
+| die, pins and pin order of release 1.0 | 0 changes in pins, pin order and outline (sign-off frozen check against the 1.0 database) | r15 |
+| die area at most 33,100 um2 | 33,098 um2; utilization 52.19% | r15 |
+| signals M1 to M7, M8 and M9 for power | signals on M2 to M7 (sign-off routing check) | r15 |
+| static IR drop 2% per rail (SRAMs 3.94 and 1.35 mW) | **1.64% on VDD, 2.13% on VSS: open** (estimate: SRAM power from the specification) | r15 |
+| DRC and LVS | 0 judged DRC markers on 69 of the 345 windows; LVS passes; the router left 50 markers after the ECO's route, which the sign-off checks do not report | r15 |
+| GDS, LEF, netlist, SPEF, SDC, SS and FF models | written to `build/grade_1200/flow/handoff`; models within 10.5 ps of flat timing (own check) | r15 |
+| counters exact at every snapshot | 12 properties proved on the 2.0 ring (`make grade-proof`); the variant without the carry between bytes fails (`make grade-proof-bad`) | r15 |
+
+Steps of the work and their records: the trial on the routed 1.1 layout at
+833.3 ps and the RTL changes that took placed SS slack from -102.9 to -40.8
+ps (r13, runs/r13_grade_trial.rst), the first full pass (r14), and the first
+closure round with the fix for the drop judged at the clock tree (r15 and
+r16, runs/r15_grade_closure.rst).
 
 ## Targets and results, release 1.1
 
@@ -135,11 +177,24 @@ the next stage's legalization placed it the same way in both runs
   another machine or at another thread count. r11's 1.0 sign-off compared
   its figures with r09's record and passed all 37 items.
 
+The speed-grade setting leaves release 1.0 as it was: built through global
+route at commit 8458e08, its database equals r12's apart from the DEF header,
+and its mode SDCs as the timer writes them are unchanged
+(runs/repeatability.rst). A full `make signoff` with the 2.0 grade beside it
+has not been run yet.
+
 Release 1.0 keeps r09's layout and figures. A rebuild of it with today's
 flow gives r11's layout, which passes the same sign-off, and that layout is
 the start of the 1.1 ECO.
 
 ## Status
+
+**Revision 2.0** is open at commit a4be2bf's layout (run r15): every
+sign-off check but the static drop on VSS passes, with every own check and
+the proof. Not done yet for 2.0: a routed layout with the clock root off the
+macros, one `make signoff` from a fresh clone with all three configurations,
+and the release run. The router's 50 markers after the ECO route of r15 are
+not judged by any sign-off check and are listed as a weakness.
 
 **Release 1.1** is the ECO layout of run r12: one `make signoff
 ECO_SIGNOFF_FLAGS=--record` from a fresh clone of commit a17dbf8, with
@@ -182,6 +237,14 @@ ECO stage (`eco/revision_1_1.tcl`) edits the routed 1.0 database in place.
 
 Thin, resting on estimates, or not done (none of these fails a limit):
 
+* Revision 2.0: hold at FF has +5.5 ps; the mutant figures above the bars
+  rest in part on the extra bench, which does not count at a release (the
+  locked bench alone catches 29 of 30); the landed-scale survivor stays; the
+  proof of the 2.0 ring assumes that each byte's flag matches its byte until
+  the first clock edge; `grade_1200/formal/grade_proof_log.py` repeats part
+  of `formal/proof_log.py`; the code banks' clock step of the tree stage
+  added no buffer in r14, because the estimate at the tree already put the
+  banks at the loop registers' latency.
 * Setup at SS has +5.4 ps and hold at FF +4.9 ps in release 1.1, and SS
   clock insertion reaches 343.7 ps against 350 ps.
 * The timing models agree with flat timing within 10.1 ps against the
