@@ -41,7 +41,7 @@ the 1.1 RTL, and `GRADE=1200` selects its settings in `flow/flow.mk` and
 It is **not signed off**. On the r15 layout the sign-off command passes 28
 checks and fails one: static drop on VSS is 2.13% against 2%
 (`signoff/pending`). The fix, the clock root moved 8 um off the macros'
-sides, is in the flow since the commit after r15 and was measured only by the
+sides, is in the flow since commit fc9abbd and was measured only by the
 flow's own estimate on the clock tree (runs/r15_grade_closure.rst). The views
 that `make grade-signoff` writes are for trial integration only.
 
