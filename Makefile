@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci function eco-function release-layout release-signoff loop-report loop-report-bad picture signoff
+.PHONY: ci function eco-function release-layout release-eco-layout release-signoff loop-report loop-report-bad picture signoff
 
 include tb/tb.mk
 include flow/flow.mk
@@ -73,20 +73,28 @@ picture: $(PICTURE_DB)
 	PICTURE_DEF=$(FLOW_DIR)/picture.def PICTURE_PNG=doc/layout.png klayout -zz -r scripts/layout_picture.py
 
 # SIGN-OFF
-# Release 1.0 and revision 2.0 are built side by side, then the revision 1.1
-# ECO on the 1.0 layout beside the 2.0 sign-off, then the 1.0 and 1.1
-# sign-off. Each part runs the sign-off command and our own checks on its
-# layout. Every part runs even when an earlier one fails, and the target
-# fails if any did. After a change that moves the recorded figures, run it
-# with SIGNOFF_FLAGS=--record (release 1.0), ECO_SIGNOFF_FLAGS=--record
-# (revision 1.1) or GRADE_SIGNOFF_FLAGS=--record (revision 2.0) and commit
-# runs/signoff.csv.
+# Release 1.0 and then its revision 1.1 ECO are built beside revision 2.0.
+# The route lock keeps the three detailed routes and the two ECO stages, each
+# up to 28.5 GB, apart. Then the 1.0 and 2.0 sign-off run side by side, and
+# the 1.1 sign-off last. Each sign-off part runs the sign-off command and our
+# own checks on its layout. The 1.1 ECO ran beside the 2.0 sign-off once, in
+# run r17, and the kernel ended its route for lack of memory. Every part runs
+# even when an earlier one fails, and the target fails if any did. After a
+# change that moves the recorded figures, run it with SIGNOFF_FLAGS=--record
+# (release 1.0), ECO_SIGNOFF_FLAGS=--record (revision 1.1) or
+# GRADE_SIGNOFF_FLAGS=--record (revision 2.0) and commit runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
-	$(MAKE) -j2 -k release-layout grade-flow || status=1; \
-	$(MAKE) -j2 -k eco-layout grade-checks || status=1; \
-	$(MAKE) -j2 -k release-signoff eco-checks || status=1; \
+	$(MAKE) -j2 -k release-eco-layout grade-flow || status=1; \
+	$(MAKE) -j2 -k release-signoff grade-checks || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
+
+release-eco-layout:
+	@status=0; \
+	$(MAKE) release-layout || status=1; \
+	$(MAKE) eco-layout || status=1; \
 	exit $$status
 
 release-layout: gds $(FLOW_DIR)/layout.png
