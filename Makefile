@@ -75,20 +75,22 @@ picture: $(PICTURE_DB)
 # SIGN-OFF
 # Release 1.0 and then its revision 1.1 ECO are built beside revision 2.0.
 # The route lock keeps the three detailed routes and the two ECO stages, each
-# up to 28.5 GB, apart. Then the 1.0 and 2.0 sign-off run side by side, and
-# the 1.1 sign-off last. Each sign-off part runs the sign-off command and our
-# own checks on its layout. The 1.1 ECO ran beside the 2.0 sign-off once, in
-# run r17, and the kernel ended its route for lack of memory. Every part runs
-# even when an earlier one fails, and the target fails if any did. After a
-# change that moves the recorded figures, run it with SIGNOFF_FLAGS=--record
-# (release 1.0), ECO_SIGNOFF_FLAGS=--record (revision 1.1) or
-# GRADE_SIGNOFF_FLAGS=--record (revision 2.0) and commit runs/signoff.csv.
+# up to 28.5 GB, apart. The three sign-off parts then run one after another,
+# since each sign-off command uses every core: in run r17 the 1.1 ECO's route
+# beside the 2.0 sign-off, and then two sign-off commands side by side, ran
+# the machine out of memory. Each sign-off part runs the sign-off command and
+# our own checks on its layout. Every part runs even when an earlier one
+# fails, and the target fails if any did. After a change that moves the
+# recorded figures, run it with SIGNOFF_FLAGS=--record (release 1.0),
+# ECO_SIGNOFF_FLAGS=--record (revision 1.1) or GRADE_SIGNOFF_FLAGS=--record
+# (revision 2.0) and commit runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) -j2 -k release-eco-layout grade-flow || status=1; \
-	$(MAKE) -j2 -k release-signoff grade-checks || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) release-signoff || status=1; \
+	$(MAKE) grade-checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 release-eco-layout:

@@ -367,7 +367,8 @@ section Verification and the records in runs/.
      - high
      - In the 1,200 MHz grade the tree stage moves the top five levels of
        the tree and their dummy loads 8 um clear of any macro's side. The
-       flow's own estimate on the tree fell from 20.2 to 15.0 mV. Open until
-       a routed layout is signed off.
-     - The sign-off command's static drop on the next 2.0 layout
-       (runs/r15_grade_closure.rst)
+       flow's own estimate on the tree fell from 20.2 to 15.0 mV, and the
+       sign-off command's static drop on the routed r17 layout to 1.22% on
+       VSS and 1.41% on VDD.
+     - The sign-off command's ir check on the r17 layout, SIGNOFF PASS in
+       the release run (runs/r17_release_2_0.rst)

@@ -10,8 +10,9 @@ commit e3e481f, and this layout passed sign-off in r09 (release 1.0).
 Revision 1.1 is an ECO of the release 1.0 layout that changes the register
 ring's counters and ``ID`` and nothing at the pins (see Revision 1.1).
 Revision 2.0 runs the same function at 833.3 ps in the same die and pins and
-is not signed off yet (see Revision 2.0, the 1,200 MHz grade).
-Integrate the revision 1.1 views. Limits are the specification's
+is signed off as release 2.0 from run r17 (see Revision 2.0, the 1,200 MHz
+grade). Integrate the revision 1.1 views at 937.5 ps and the 2.0 views at
+833.3 ps. Limits are the specification's
 (Nantahala-DQL plan, Nantahala-DQL interface).
 
 Revision 1.1
@@ -42,9 +43,9 @@ Revision 2.0, the 1,200 MHz grade
 ---------------------------------
 
 Revision 2.0 is the same block at 833.3 ps, for compute units on the 9,600
-MT/s memory. It is not signed off yet: the r15 layout passes every sign-off
-check but the static drop on VSS (2.13% against 2%), and its views are
-delivered for trial integration only. ``make grade-signoff`` builds it and
+MT/s memory. Release 2.0 is the layout of run r17: ``signoff run --release``
+on its configuration gave SIGNOFF PASS with 30 checks, and every own check
+passed on it (runs/r17_release_2_0.rst). ``make grade-signoff`` builds it and
 writes its views to ``build/grade_1200/flow/handoff/``, with the same file
 names as 1.0.
 
@@ -71,20 +72,20 @@ register ring        ``ring_clk`` 2,000           150            2,850
 ==================== ============ =============== ============== =============
 
 ==================================================== =========================
-Figure (r15)                                         Value
+Figure (r17)                                         Value
 ==================================================== =========================
 period of ``clk``                                    833.3 ps
-``clk`` mean insertion at the flops, SS / TT / FF    284.1 / 221.8 / 189.4 ps
-``clk`` skew at the flops, SS / TT / FF              67.1 / 54.0 / 49.3 ps
-power (workload, TT)                                 62.75 mW
-current at 0.7 V (TT)                                89.6 mA
+``clk`` mean insertion at the flops, SS / TT / FF    284.4 / 222.2 / 189.8 ps
+``clk`` skew at the flops, SS / TT / FF              56.7 / 45.7 / 45.4 ps
+power (workload, TT)                                 62.77 mW
+current at 0.7 V (TT)                                89.7 mA
 current at 0.63 V (SS), if the same power            99.6 mA
 128 instances at TT                                  8.03 W, 11.5 A
-static drop, VDD and VSS                             1.64% and 2.13%
-cells                                                58,992
+static drop, VDD and VSS                             1.41% and 1.22%
+cells                                                59,123
 ==================================================== =========================
 
-The timing models are new and agree with flat timing of the r15 layout
+The timing models are new and agree with flat timing of the r17 layout
 within 10.5 ps (``make check-models``), and the netlist, SPEF and GDS are
 new. A compute unit that takes the 2.0 views must be timed against the 2.0
 budgets above and balance its tree to the 2.0 mean arrival.

@@ -19,7 +19,7 @@ the west side, scale banks beside them, lanes against the east edge.
 | Release | What it is | Layout from | Verdict |
 | --- | --- | --- | --- |
 | 1.1 | the register ring's interval counters restart at each snapshot and stop at 0xFFFF_FFFF, `ID` reads 0xD2; made as an ECO on the routed 1.0 database | commit a17dbf8, run r12 (runs/r12_signoff.rst) | `make signoff` SIGNOFF PASS on both layouts with every own check and the proof; `signoff run --release` on the ECO configuration SIGNOFF PASS, 30 checks, record 37 of 37 |
-| 2.0 | the function of 1.1 at 833.3 ps (1,200 MHz) in the same die and pins, from its own RTL modules (`grade_1200/rtl`) and the shared flow | run r15 (runs/r15_grade_closure.rst); not released | not signed off: static drop on VSS 2.13% against 2%, on the pending list; every other sign-off check and every own check passes |
+| 2.0 | the function of 1.1 at 833.3 ps (1,200 MHz) in the same die and pins, from its own RTL modules (`grade_1200/rtl`) and the shared flow | commit c4b8eb5 (flow) and 048ebab (checks), run r17 (runs/r17_release_2_0.rst) | `make grade-checks` SIGNOFF PASS with every own check and the proof; `signoff run --release` SIGNOFF PASS, 30 checks, record 37 of 37; the fresh-clone `make signoff` of r17 did not pass all three in one run (Status) |
 | 1.0 | the first signed-off layout | commit e3e481f, run r09 (runs/r09_signoff.rst) | `make signoff` SIGNOFF PASS with every own check; `signoff run --release` SIGNOFF PASS, 29 checks, record 37 of 37 |
 
 The integrator's views are those of release 1.1: `make signoff` (or `make
@@ -38,53 +38,57 @@ the 1.1 RTL, and `GRADE=1200` selects its settings in `flow/flow.mk` and
 `constraints/grade.sdc`), then runs its sign-off configuration
 (`signoff/nantahala_dql_1200.toml`), our own checks and the counters' proof.
 
-It is **not signed off**. On the r15 layout the sign-off command passes 28
-checks and fails one: static drop on VSS is 2.13% against 2%
-(`signoff/pending`). The fix, the clock root moved 8 um off the macros'
-sides, is in the flow since commit fc9abbd and was measured only by the
-flow's own estimate on the clock tree (runs/r15_grade_closure.rst). The views
-that `make grade-signoff` writes are for trial integration only.
+Release 2.0 is the layout of run r17, built by `make signoff` from a fresh
+clone of commit c4b8eb5 and judged at commit 048ebab, whose flow builds the
+same layout. `signoff run signoff/nantahala_dql_1200.toml --release` gave
+SIGNOFF PASS with 30 checks and `record` 37 of 37, and `make grade-checks`
+gave SIGNOFF PASS with every own check and the counters' proof
+(runs/r17_release_2_0.rst). The static drop that r15 missed fell from 2.13%
+to 1.22% on VSS once the tree stage put the clock root 8 um off the macros'
+sides. The pending list is empty. `make grade-signoff` writes its views to
+`build/grade_1200/flow/handoff/`.
 
-![Routed layout of revision 2.0, run r15](doc/layout_2_0.png)
+![Routed layout of revision 2.0, run r17](doc/layout_2_0.png)
 
-The r15 layout (signal metal M2 to M7 and the SRAMs) keeps the 1.0
+The r17 layout (signal metal M2 to M7 and the SRAMs) keeps the 1.0
 floorplan: code banks in two columns on the west side, the engines between
 the banks' pin edge and the lanes, lanes against the east edge. Global route
 had no overflow.
 
-Every figure below comes from run r15: the r14 layout of commit f0db201
-(runs/r14_grade_first_pass.rst) taken again from its ECO stage with the flow
-of commit a4be2bf, then `make grade-checks GRADE_SIGNOFF_FLAGS=--record`.
+Every figure below comes from run r17: the release run
+(`signoff run --release`) for the sign-off command's figures, and `make
+grade-checks` on the same layout for the own checks.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| function of revision 1.1, bit-exact | the locked 1.1 bench passes its 12 runs on the RTL, and on the synthesized and final netlists | r15 |
-| one row per cycle sustained | 100% over 3035 rows, longest gap 0 cycles | r15 |
-| first row at most 10 cycles after acceptance | 9 cycles at every alignment | r15 |
-| mutants (85% of 30, 70% of 20 in control) | 100% and 95% with the extra bench; 96.7% and 95% by the locked bench alone, which binds at a release | r15 |
-| coverage 90% of lines and branches | 100% of lines, 99.79% of branches | r15 |
-| core clock 833.3 ps met at SS with 5% OCV | setup +21.6 ps at SS, +146.5 at TT, +204.6 at FF (func, sign-off command) | r15 |
-| hold met at FF (and SS), 8 ps uncertainty | +5.5 ps at FF, +9.9 at TT, +10.3 at SS, both modes | r15 |
-| window loop closed with no exception | engine part +79.8 ps, bank part +81.4 ps at SS; closed at TT and FF; no exception names the loop (loop report) | r15 |
-| scan shift at 100 MHz | setup +4208.1 ps at SS; 16 chains shift on the final netlist (own check) | r15 |
-| clock skew 80 ps, insertion 350 ps | skew 67.1 / 54.0 / 49.3 ps, insertion at most 322.0 / 252.1 / 217.3 ps at SS / TT / FF (own check) | r15 |
-| clock-pin slew 60 ps | 35.0 ps (sign-off clocks check) | r15 |
-| port registers within 5% of the period of the mean arrival | 28.1 ps at most, of 41.7 | r15 |
-| port budgets, 50.2% / 44.8% / 35.2% of the period outside | 418.4 / 373.4 / 293.4 ps outside (sign-off sdc check); every slack item passes, output setup +54.7 ps at SS | r15 |
-| SLVT at most 25% of cells | 3.7% | r15 |
-| die, pins and pin order of release 1.0 | 0 changes in pins, pin order and outline (sign-off frozen check against the 1.0 database) | r15 |
-| die area at most 33,100 um2 | 33,098 um2; utilization 52.19% | r15 |
-| signals M1 to M7, M8 and M9 for power | signals on M2 to M7 (sign-off routing check) | r15 |
-| static IR drop 2% per rail (SRAMs 3.94 and 1.35 mW) | **1.64% on VDD, 2.13% on VSS: open** (estimate: SRAM power from the specification) | r15 |
-| DRC and LVS | 0 judged DRC markers on 69 of the 345 windows; LVS passes; the router left 50 markers after the ECO's route, which the sign-off checks do not report | r15 |
-| GDS, LEF, netlist, SPEF, SDC, SS and FF models | written to `build/grade_1200/flow/handoff`; models within 10.5 ps of flat timing (own check) | r15 |
-| counters exact at every snapshot | 12 properties proved on the 2.0 ring (`make grade-proof`); the variant without the carry between bytes fails (`make grade-proof-bad`) | r15 |
+| function of revision 1.1, bit-exact | the locked 1.1 bench passes its 12 runs on the RTL, and on the synthesized and final netlists | r17 |
+| one row per cycle sustained | 100% over 3035 rows, longest gap 0 cycles | r17 |
+| first row at most 10 cycles after acceptance | 9 cycles at every alignment | r17 |
+| mutants (85% of 30, 70% of 20 in control) | 96.7% and 95% by the locked bench alone, which binds at a release (release run); 100% and 95% with the extra bench (`make grade-checks`) | r17 |
+| coverage 90% of lines and branches | 100% of lines, 99.79% of branches | r17 |
+| core clock 833.3 ps met at SS with 5% OCV | setup +7.3 ps at SS, +144.4 at TT, +205.3 at FF (func, sign-off command) | r17 |
+| hold met at FF (and SS), 8 ps uncertainty | +5.0 ps at FF, +10.0 at TT, +11.2 at SS, both modes | r17 |
+| window loop closed with no exception | engine part +111.5 ps, bank part +94.7 ps at SS; closed at TT and FF; no exception names the loop (loop report) | r17 |
+| scan shift at 100 MHz | setup +4205.5 ps at SS; 16 chains shift on the final netlist (own check) | r17 |
+| clock skew 80 ps, insertion 350 ps | skew 56.7 / 45.7 / 45.4 ps, insertion at most 316.1 / 248.5 / 218.0 ps at SS / TT / FF (own check) | r17 |
+| clock-pin slew 60 ps | 43.5 ps (sign-off clocks check) | r17 |
+| port registers within 5% of the period of the mean arrival | 23.4 ps at most, of 41.7 | r17 |
+| port budgets, 50.2% / 44.8% / 35.2% of the period outside | 418.4 / 373.4 / 293.4 ps outside (sign-off sdc check); every slack item passes, output setup +54.3 ps at SS | r17 |
+| SLVT at most 25% of cells | 3.8% | r17 |
+| die, pins and pin order of release 1.0 | 0 changes in pins, pin order and outline (sign-off frozen check against the 1.0 database) | r17 |
+| die area at most 33,100 um2 | 33,098 um2; utilization 52.22% | r17 |
+| signals M1 to M7, M8 and M9 for power | signals on M2 to M7 (sign-off routing check) | r17 |
+| static IR drop 2% per rail (SRAMs 3.94 and 1.35 mW) | 1.41% on VDD, 1.22% on VSS (estimate: SRAM power from the specification); r15 had 2.13% on VSS | r17 |
+| DRC and LVS | 0 judged DRC markers on 69 of the 345 windows; LVS passes; 0 router markers (the ECO stage routed nothing) | r17 |
+| GDS, LEF, netlist, SPEF, SDC, SS and FF models | written to `build/grade_1200/flow/handoff`; models within 10.5 ps of flat timing (own check) | r17 |
+| counters exact at every snapshot | 12 properties proved on the 2.0 ring (`make grade-proof`, r17); the variant without the carry between bytes fails (`make grade-proof-bad`, in `make ci`) | r17 |
 
 Steps of the work and their records: the trial on the routed 1.1 layout at
 833.3 ps and the RTL changes that took placed SS slack from -102.9 to -40.8
-ps (r13, runs/r13_grade_trial.rst), the first full pass (r14), and the first
-closure round with the fix for the drop judged at the clock tree (r15 and
-r16, runs/r15_grade_closure.rst).
+ps (r13, runs/r13_grade_trial.rst), the first full pass (r14), the first
+closure round and the fix for the drop judged at the clock tree (r15 and
+r16, runs/r15_grade_closure.rst), and the release run (r17,
+runs/r17_release_2_0.rst).
 
 ## Targets and results, release 1.1
 
@@ -180,8 +184,9 @@ the next stage's legalization placed it the same way in both runs
 The speed-grade setting leaves release 1.0 as it was: built through global
 route at commit 8458e08, its database equals r12's apart from the DEF header,
 and its mode SDCs as the timer writes them are unchanged
-(runs/repeatability.rst). A full `make signoff` with the 2.0 grade beside it
-has not been run yet.
+(runs/repeatability.rst). In run r17, `make signoff` from a fresh clone of
+c4b8eb5 built release 1.0 beside 2.0, and its 1.0 sign-off passed with
+`record` 37 of 37 against r09.
 
 Release 1.0 keeps r09's layout and figures. A rebuild of it with today's
 flow gives r11's layout, which passes the same sign-off, and that layout is
@@ -189,12 +194,22 @@ the start of the 1.1 ECO.
 
 ## Status
 
-**Revision 2.0** is open at commit a4be2bf's layout (run r15): every
-sign-off check but the static drop on VSS passes, with every own check and
-the proof. Not done yet for 2.0: a routed layout with the clock root off the
-macros, one `make signoff` from a fresh clone with all three configurations,
-and the release run. The router's 50 markers after the ECO route of r15 are
-not judged by any sign-off check and are listed as a weakness.
+**Release 2.0** is the layout of run r17 (runs/r17_release_2_0.rst).
+`make signoff` from a fresh clone of commit c4b8eb5, `build/` empty, ran
+11,538 s and exited 2: release 1.0 SIGNOFF PASS (29 checks, `record` 37 of
+37) with every own check; revision 2.0 passed every check and every own
+check and the proof, and failed `ir` only because the pending row of the
+drop, now met at 1.22%, covered nothing; the revision 1.1 ECO's route was
+ended by the kernel for lack of memory, since it ran beside the 2.0
+sign-off. In the same checkout, at commit 048ebab (the row removed, the
+schedule changed), the ECO was built again (0 router violations) and gave
+SIGNOFF PASS (30 checks, `record` 37 of 37) with every own check and the
+proof; `make grade-checks` gave SIGNOFF PASS on 2.0 (30 checks) with every
+own check and the proof; and `signoff run --release` on the 2.0
+configuration gave SIGNOFF PASS with 30 checks and `record` 37 of 37.
+Still open: one `make signoff` from a fresh clone that passes all three in a
+single run. Its schedule (1.0 and then the ECO beside 2.0, then the three
+sign-off parts one after another) has not run end to end.
 
 **Release 1.1** is the ECO layout of run r12: one `make signoff
 ECO_SIGNOFF_FLAGS=--record` from a fresh clone of commit a17dbf8, with
@@ -237,7 +252,7 @@ ECO stage (`eco/revision_1_1.tcl`) edits the routed 1.0 database in place.
 
 Thin, resting on estimates, or not done (none of these fails a limit):
 
-* Revision 2.0: hold at FF has +5.5 ps; the mutant figures above the bars
+* Revision 2.0: setup at SS has +7.3 ps and hold at FF +5.0 ps; the mutant figures above the bars
   rest in part on the extra bench, which does not count at a release (the
   locked bench alone catches 29 of 30); the landed-scale survivor stays; the
   proof of the 2.0 ring assumes that each byte's flag matches its byte until
@@ -286,16 +301,24 @@ the same lock, design and bench checks on the revision 1.1 copy, the
 counters' proof and its failing demonstration on the 1.0 RTL, the flow through
 global placement and scan stitching with the floorplan check and `signoff run
 --early` on that database, and the floorplan check's failing demonstration.
+For revision 2.0 it adds the lock, design and bench checks on its
+configuration, its counters' proof and the proof's failing demonstration,
+the extra bench's failing demonstration, and its flow through scan
+stitching with the floorplan check and `signoff run --early`.
 
-`make signoff` rebuilds release 1.0 from the RTL to GDS, applies the revision
-1.1 ECO to that layout, and then, for both layouts side by side, writes the
-hand-off views, runs the sign-off configuration and our own checks
+`make signoff` rebuilds release 1.0 from the RTL to GDS and applies the
+revision 1.1 ECO to that layout, beside the revision 2.0 flow (8 and 7
+threads; a lock keeps the detailed routes and ECO stages apart). It then
+runs the three sign-off parts one after another: each writes the hand-off
+views, runs the sign-off configuration and our own checks
 (`check-scan-shift`, `check-clocks`, `check-utilization`, `check-vt`,
-`check-models`, `loop-report`), and the counters' proof. It takes about two
-and a half hours on 8 threads and runs outside CI. `make eco-signoff` does the
-ECO part alone on a built 1.0 layout. After a change that moves the recorded
-figures, run `make signoff` with `SIGNOFF_FLAGS=--record` (1.0) or
-`ECO_SIGNOFF_FLAGS=--record` (1.1) and commit `runs/signoff.csv`. `make
+`check-models`, `loop-report`), and the counters' proof where the ring is
+new. It runs outside CI; r17 took 11,538 s with an earlier schedule. `make
+eco-signoff` does the ECO part alone on a built 1.0 layout, and `make
+grade-signoff` the 2.0 part. After a change that moves the recorded figures,
+run `make signoff` with `SIGNOFF_FLAGS=--record` (1.0),
+`ECO_SIGNOFF_FLAGS=--record` (1.1) or `GRADE_SIGNOFF_FLAGS=--record` (2.0)
+and commit `runs/signoff.csv`. `make
 checks-bad loop-report-bad proof-bad` shows each own check failing on a bad
 input.
 
