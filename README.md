@@ -26,7 +26,9 @@ The integrator's views are those of release 1.1: `make signoff` (or `make
 eco-signoff` on a built 1.0 layout) writes them to `build/eco/flow/handoff/`,
 beside the 1.0 views in `build/flow/handoff/`. Pins, pin order, outline,
 clocks, budgets and the LEF's obstructions are those of 1.0
-(doc/integration.rst, section Revision 1.1).
+(doc/integration.rst, section Revision 1.1). At 833.3 ps the views are
+those of release 2.0 in `build/grade_1200/flow/handoff/` (doc/integration.rst,
+section Revision 2.0, the 1,200 MHz grade).
 
 ## Revision 2.0
 
@@ -39,8 +41,9 @@ the 1.1 RTL, and `GRADE=1200` selects its settings in `flow/flow.mk` and
 (`signoff/nantahala_dql_1200.toml`), our own checks and the counters' proof.
 
 Release 2.0 is the layout of run r17, built by `make signoff` from a fresh
-clone of commit c4b8eb5 and judged at commit 048ebab, whose flow builds the
-same layout. `signoff run signoff/nantahala_dql_1200.toml --release` gave
+clone of commit c4b8eb5 and judged at commit 048ebab, which changes only
+the pending list and the sign-off schedule of `make signoff`, so no stage
+was rebuilt. `signoff run signoff/nantahala_dql_1200.toml --release` gave
 SIGNOFF PASS with 30 checks and `record` 37 of 37, and `make grade-checks`
 gave SIGNOFF PASS with every own check and the counters' proof
 (runs/r17_release_2_0.rst). The static drop that r15 missed fell from 2.13%
