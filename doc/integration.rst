@@ -45,7 +45,9 @@ Revision 2.0, the 1,200 MHz grade
 Revision 2.0 is the same block at 833.3 ps, for compute units on the 9,600
 MT/s memory. Release 2.0 is the layout of run r17: ``signoff run --release``
 on its configuration gave SIGNOFF PASS with 30 checks, and every own check
-passed on it (runs/r17_release_2_0.rst). ``make grade-signoff`` builds it and
+passed on it (runs/r17_release_2_0.rst). Run r18, one ``make signoff`` from
+a fresh clone, rebuilt the same layout byte for byte and signed it off again
+(runs/r18_signoff_all.rst). ``make grade-signoff`` builds it and
 writes its views to ``build/grade_1200/flow/handoff/``, with the same file
 names as 1.0.
 

@@ -57,7 +57,8 @@ The checkout was moved to 048ebab, and nothing before the ECO was rebuilt.
 Not done: one ``make signoff`` from a fresh clone that passes on all three
 configurations in a single run. The continuation reused the fresh clone's
 1.0 and 2.0 layouts, and the schedule of ``make signoff`` that now stands
-has not run end to end.
+has not run end to end. Run r18 ran it end to end from a fresh clone of
+commit 9ff95fa and passed on all three (runs/r18_signoff_all.rst).
 
 The release run
 ---------------

@@ -17,3 +17,4 @@ r14,2026-12-25,f0db201,2.0 first full pass: RTL to GDS; sign-off FAIL (27 passed
 r15,2026-12-25,a4be2bf,2.0 from the ECO stage of r14 with repair_design and marker reroutes; sign-off FAIL (28 passed; ir),+21.6 (SS),0.0,+5.5 (FF); +10.3 (SS),0 (global route),50 router markers after the ECO route; 0 sign-off shorts; 0 judged DRC,9951.6 (cells),58992 placed,slew fixed; VSS drop 2.133% at the clock root; own checks and proof pass; figures recorded (r15_grade_closure.rst)
 r16,2026-12-25,working tree after a4be2bf,2.0 from the tree stage with the clock root moved 8 um off the macros; stopped at global route,-0.3 (SS; global route),-0.3,+9.8 (FF; global route),0 (global route),not routed,not routed,58990 placed (r14),flow's own static drop on the tree 15.0 mV VSS against 20.2 mV on r14 (r15_grade_closure.rst)
 r17,2026-12-26,c4b8eb5 (flow) 048ebab (checks),make signoff from a fresh clone then its ECO and 2.0 checks again in the same checkout; --release on 2.0: SIGNOFF PASS (30; record 37 of 37); 1.0 SIGNOFF PASS (29; record 37 of 37); 1.1 SIGNOFF PASS (30; record 37 of 37) after its first ECO route was killed for lack of memory,+7.3 (SS; 2.0),0.0,+5.0 (FF; 2.0),0 (global route),0 router; 2.0 ECO routed nothing; 0 judged DRC,9962.0 (cells; 2.0),59123 placed (2.0),VSS drop 1.22% and VDD 1.41% with the clock root off the macros; loop +111.5/+94.7 ps at SS; own checks and proofs pass on all three; release 2.0 (r17_release_2_0.rst)
+r18,2026-12-26,9ff95fa,make signoff from a fresh clone with build/ empty: SIGNOFF PASS on 1.0 (29; record 37 of 37); 2.0 (30; record 37 of 37); 1.1 ECO (30; record 37 of 37); exit 0 after 15049 s,+5.4 (SS; 1.1); +7.3 (SS; 2.0); +8.4 (SS; 1.0),0.0,+4.9 (FF; 1.1); +5.0 (FF; 1.0 and 2.0),0 (global route),0 router; 0 judged DRC on all three,9962.0 (cells; 2.0),59123 placed (2.0),final netlists and DEFs byte-identical to r17; every own check and both proofs pass; memory peak 28 GB (r18_signoff_all.rst)

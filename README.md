@@ -19,7 +19,7 @@ the west side, scale banks beside them, lanes against the east edge.
 | Release | What it is | Layout from | Verdict |
 | --- | --- | --- | --- |
 | 1.1 | the register ring's interval counters restart at each snapshot and stop at 0xFFFF_FFFF, `ID` reads 0xD2; made as an ECO on the routed 1.0 database | commit a17dbf8, run r12 (runs/r12_signoff.rst) | `make signoff` SIGNOFF PASS on both layouts with every own check and the proof; `signoff run --release` on the ECO configuration SIGNOFF PASS, 30 checks, record 37 of 37 |
-| 2.0 | the function of 1.1 at 833.3 ps (1,200 MHz) in the same die and pins, from its own RTL modules (`grade_1200/rtl`) and the shared flow | commit c4b8eb5 (flow) and 048ebab (checks), run r17 (runs/r17_release_2_0.rst) | `make grade-checks` SIGNOFF PASS with every own check and the proof; `signoff run --release` SIGNOFF PASS, 30 checks, record 37 of 37; the fresh-clone `make signoff` of r17 did not pass all three in one run (Status) |
+| 2.0 | the function of 1.1 at 833.3 ps (1,200 MHz) in the same die and pins, from its own RTL modules (`grade_1200/rtl`) and the shared flow | commit c4b8eb5 (flow) and 048ebab (checks), run r17 (runs/r17_release_2_0.rst) | `signoff run --release` SIGNOFF PASS, 30 checks, record 37 of 37; one `make signoff` from a fresh clone of 9ff95fa (run r18, runs/r18_signoff_all.rst) SIGNOFF PASS on 1.0, 2.0 and the 1.1 ECO with every own check and the proofs, its 2.0 layout byte-identical to r17's |
 | 1.0 | the first signed-off layout | commit e3e481f, run r09 (runs/r09_signoff.rst) | `make signoff` SIGNOFF PASS with every own check; `signoff run --release` SIGNOFF PASS, 29 checks, record 37 of 37 |
 
 The integrator's views are those of release 1.1: `make signoff` (or `make
@@ -48,7 +48,10 @@ SIGNOFF PASS with 30 checks and `record` 37 of 37, and `make grade-checks`
 gave SIGNOFF PASS with every own check and the counters' proof
 (runs/r17_release_2_0.rst). The static drop that r15 missed fell from 2.13%
 to 1.22% on VSS once the tree stage put the clock root 8 um off the macros'
-sides. The pending list is empty. `make grade-signoff` writes its views to
+sides. The pending list is empty. Run r18, one `make signoff` from a fresh
+clone of commit 9ff95fa, rebuilt the same 2.0 layout byte for byte and gave
+SIGNOFF PASS on all three configurations with every own check and the
+proofs (runs/r18_signoff_all.rst). `make grade-signoff` writes its views to
 `build/grade_1200/flow/handoff/`.
 
 ![Routed layout of revision 2.0, run r17](doc/layout_2_0.png)
@@ -90,8 +93,9 @@ Steps of the work and their records: the trial on the routed 1.1 layout at
 833.3 ps and the RTL changes that took placed SS slack from -102.9 to -40.8
 ps (r13, runs/r13_grade_trial.rst), the first full pass (r14), the first
 closure round and the fix for the drop judged at the clock tree (r15 and
-r16, runs/r15_grade_closure.rst), and the release run (r17,
-runs/r17_release_2_0.rst).
+r16, runs/r15_grade_closure.rst), the release run (r17,
+runs/r17_release_2_0.rst), and one `make signoff` of all three
+configurations (r18, runs/r18_signoff_all.rst).
 
 ## Targets and results, release 1.1
 
@@ -189,7 +193,9 @@ route at commit 8458e08, its database equals r12's apart from the DEF header,
 and its mode SDCs as the timer writes them are unchanged
 (runs/repeatability.rst). In run r17, `make signoff` from a fresh clone of
 c4b8eb5 built release 1.0 beside 2.0, and its 1.0 sign-off passed with
-`record` 37 of 37 against r09.
+`record` 37 of 37 against r09. Run r18, from a fresh clone of 9ff95fa,
+rebuilt the 1.0, 2.0 and 1.1 layouts with final netlists and DEFs
+byte-identical to r17's (runs/r18_signoff_all.rst).
 
 Release 1.0 keeps r09's layout and figures. A rebuild of it with today's
 flow gives r11's layout, which passes the same sign-off, and that layout is
@@ -197,22 +203,19 @@ the start of the 1.1 ECO.
 
 ## Status
 
-**Release 2.0** is the layout of run r17 (runs/r17_release_2_0.rst).
-`make signoff` from a fresh clone of commit c4b8eb5, `build/` empty, ran
-11,538 s and exited 2: release 1.0 SIGNOFF PASS (29 checks, `record` 37 of
-37) with every own check; revision 2.0 passed every check and every own
-check and the proof, and failed `ir` only because the pending row of the
-drop, now met at 1.22%, covered nothing; the revision 1.1 ECO's route was
-ended by the kernel for lack of memory, since it ran beside the 2.0
-sign-off. In the same checkout, at commit 048ebab (the row removed, the
-schedule changed), the ECO was built again (0 router violations) and gave
-SIGNOFF PASS (30 checks, `record` 37 of 37) with every own check and the
-proof; `make grade-checks` gave SIGNOFF PASS on 2.0 (30 checks) with every
-own check and the proof; and `signoff run --release` on the 2.0
-configuration gave SIGNOFF PASS with 30 checks and `record` 37 of 37.
-Still open: one `make signoff` from a fresh clone that passes all three in a
-single run. Its schedule (1.0 and then the ECO beside 2.0, then the three
-sign-off parts one after another) has not run end to end.
+**Release 2.0** is the layout of run r17 (runs/r17_release_2_0.rst), and
+`signoff run --release` on the 2.0 configuration gave SIGNOFF PASS with 30
+checks and `record` 37 of 37. Run r18 (runs/r18_signoff_all.rst) was one
+`make signoff` from a fresh clone of commit 9ff95fa, `build/` empty, with no
+other job on the machine: it exited 0 after 15,049 s with SIGNOFF PASS on
+release 1.0 (29 checks), revision 2.0 (30 checks) and the revision 1.1 ECO
+(30 checks), `record` 37 of 37 in each, every own check passing on all
+three layouts, and the counters' proofs passing on the 2.0 and 1.1 rings.
+Its final netlists and DEFs are byte-identical to r17's, so the release 2.0
+layout is the one that r18 signed off. Memory in use peaked at 28 GB. In
+r17, an earlier schedule of `make signoff` ran the 1.1 ECO's route beside
+the 2.0 sign-off and the kernel ended it for lack of memory; the schedule
+that r18 ran (commit 9a5bf25) keeps the routes and the sign-off parts apart.
 
 **Release 1.1** is the ECO layout of run r12: one `make signoff
 ECO_SIGNOFF_FLAGS=--record` from a fresh clone of commit a17dbf8, with
@@ -316,7 +319,7 @@ runs the three sign-off parts one after another: each writes the hand-off
 views, runs the sign-off configuration and our own checks
 (`check-scan-shift`, `check-clocks`, `check-utilization`, `check-vt`,
 `check-models`, `loop-report`), and the counters' proof where the ring is
-new. It runs outside CI; r17 took 11,538 s with an earlier schedule. `make
+new. It runs outside CI; r18 took 15,049 s (runs/r18_signoff_all.rst). `make
 eco-signoff` does the ECO part alone on a built 1.0 layout, and `make
 grade-signoff` the 2.0 part. After a change that moves the recorded figures,
 run `make signoff` with `SIGNOFF_FLAGS=--record` (1.0),
