@@ -268,6 +268,11 @@ Thin, resting on estimates, or not done (none of these fails a limit):
   banks at the loop registers' latency.
 * Setup at SS has +5.4 ps and hold at FF +4.9 ps in release 1.1, and SS
   clock insertion reaches 343.7 ps against 350 ps.
+* Hold at FF is +5.0 ps in 1.0 and 2.0 and +4.9 ps in 1.1, inside the
+  block alone. Timed flat inside a top, with the top's wires at the pins
+  and the top's clock tree, a register-to-register hold path inside the
+  block can read several picoseconds worse than alone, which would take
+  most of that margin. No top exists here, so this was not timed.
 * The timing models agree with flat timing within 10.1 ps against the
   check's 12 ps tolerance.
 * The SRAM timing views are typical only and the macro powers are the
