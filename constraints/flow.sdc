@@ -22,8 +22,5 @@ set_false_path -setup -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && is_clock == 1"]
 set_clock_uncertainty -hold 28 $sram_clock_pins
 # An uncertainty on a pin replaces the clock's for that pin, so the SRAMs'
-# setup uncertainty must be set here too. Releases 1.0 and 1.1 were built
-# without it and keep their layouts, so the grade gives its value.
-if {$sram_flow_setup_uncertainty > 0} {
-    set_clock_uncertainty -setup $sram_flow_setup_uncertainty $sram_clock_pins
-}
+# setup uncertainty must be set here too.
+set_clock_uncertainty -setup 28 $sram_clock_pins

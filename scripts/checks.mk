@@ -13,6 +13,7 @@ SCAN_CHAINS ?= $(FLOW_DIR)/3_scan_chains.txt
 CLOCK_DB ?= $(FINAL_DB)
 UTIL_DB ?= $(FINAL_DB)
 VT_DB ?= $(FINAL_DB)
+SRAM_DB ?= $(FINAL_DB)
 
 # LIMITS
 # The outline was frozen for 54% of the first full pass's routed area. The
@@ -33,11 +34,11 @@ CLOCK_MODES ?= func shift
 CLOCK_PARASITICS ?= extract
 CLOCK_SESSIONS = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(corner)_$(mode)))
 
-.PHONY: checks checks-bad check-scan-shift check-clocks check-utilization check-vt \
-	check-scan-shift-bad check-clocks-bad check-utilization-bad check-vt-bad
+.PHONY: checks checks-bad check-scan-shift check-clocks check-utilization check-vt check-sram-derate \
+	check-scan-shift-bad check-clocks-bad check-utilization-bad check-vt-bad check-sram-derate-bad
 
-checks: check-scan-shift check-clocks check-utilization check-vt check-models
-checks-bad: check-scan-shift-bad check-clocks-bad check-utilization-bad check-vt-bad check-models-bad
+checks: check-scan-shift check-clocks check-utilization check-vt check-sram-derate check-models
+checks-bad: check-scan-shift-bad check-clocks-bad check-utilization-bad check-vt-bad check-sram-derate-bad check-models-bad
 
 # runs a check with a time-out and keeps its log
 define run_check
@@ -131,3 +132,16 @@ check-vt-bad:
 	env CHECK_DB=$(VT_DB) BAD_DB=$(CHECKS_DIR)/bad/slvt_cells.odb $(CHECK_OPENROAD) -threads 1 tests/cases/slvt_cells.tcl
 	$(call expect_failure,check-vt-bad,env VT_DB=$(CHECKS_DIR)/bad/slvt_cells.odb VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) \
 		$(CHECK_OPENROAD) -threads 1 scripts/check_vt.tcl,FAIL.*SLVT share .* above the limit)
+
+# SRAM CHECK DERATE
+# The setup checks at SS and the hold checks at FF of every SRAM input, in func.
+SRAM_ENV = FLOW_HOME=$(FLOW_HOME) GRADE=$(GRADE) SRAM_DB=$(SRAM_DB)
+
+check-sram-derate:
+	$(call run_check,check-sram-derate-SS,env $(SRAM_ENV) SRAM_CORNER=SS $(CHECK_OPENROAD) -threads 1 scripts/check_sram_derate.tcl)
+	$(call run_check,check-sram-derate-FF,env $(SRAM_ENV) SRAM_CORNER=FF $(CHECK_OPENROAD) -threads 1 scripts/check_sram_derate.tcl)
+
+# The check derates put back to 1, as the delay derate alone left them, must fail.
+check-sram-derate-bad:
+	$(call expect_failure,check-sram-derate-bad,env $(SRAM_ENV) SRAM_CORNER=FF SRAM_EXTRA_SDC=tests/cases/sram_check_without_derate.sdc \
+		$(CHECK_OPENROAD) -threads 1 scripts/check_sram_derate.tcl,FAIL at FF.*without the 1.10 derate)
