@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci function eco-function release-layout release-eco-layout release-signoff loop-report loop-report-bad picture signoff
+.PHONY: ci function layout release-floorplan release-signoff loop-report loop-report-bad picture signoff
 
 include tb/tb.mk
 include flow/flow.mk
@@ -15,27 +15,24 @@ include grade_1200/grade.mk
 include grade_1200/formal.mk
 
 # FUNCTION
-# the bench on the RTL, its mutants and coverage, judged by the sign-off command
-function:
+# the bench on the revision 1.2 RTL, its mutants and coverage, judged by the
+# sign-off command
+function: eco-source
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff_function
 
-# the bench on the revision 1.1 copy
-ECO_FUNCTION_CHECKS ?= lock,design,bench
-eco-function: eco-source
-	signoff run signoff/nantahala_dql_eco.toml --only $(ECO_FUNCTION_CHECKS) --out build/signoff_eco_function
-
 # CONTINUOUS INTEGRATION
-# model and vectors, four-state check, bench and mutants, the 1.1 and 2.0
-# benches and the counters' proofs, then for 1.0 and 2.0 the flow through
-# global placement and scan stitching with the floorplan check and early
-# sign-off on that database
+# model and vectors, four-state checks of 1.2 and 2.1, the 1.2 bench with mutants and
+# coverage, the 2.1 bench and the counters' proofs, then for both grades the
+# flow through global placement and scan stitching with the floorplan and
+# SRAM derate checks and early sign-off on that database
 ci:
 	$(MAKE) model-check
 	$(MAKE) cases-check
+	$(MAKE) eco-source grade-source
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
+	$(MAKE) xcheck TB_SOURCE=$(GRADE_SRC) TB_BUILD=$(GRADE_DIR)/tb
 	$(MAKE) function
-	$(MAKE) eco-function
 	$(MAKE) proof
 	$(MAKE) proof-bad
 	$(MAKE) grade-function GRADE_FUNCTION_CHECKS=lock,design,bench
@@ -44,6 +41,7 @@ ci:
 	$(MAKE) grade-extra-bench-bad
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad CHECK_DB=$(FLOW_DIR)/3_stitch.odb
+	$(MAKE) check-sram-derate-bad SRAM_DB=$(FLOW_DIR)/3_stitch.odb
 	$(MAKE) grade-ci
 
 # WINDOW REQUEST LOOP
@@ -73,37 +71,36 @@ picture: $(PICTURE_DB)
 	PICTURE_DEF=$(FLOW_DIR)/picture.def PICTURE_PNG=doc/layout.png klayout -zz -r scripts/layout_picture.py
 
 # SIGN-OFF
-# Release 1.0 and then its revision 1.1 ECO are built beside revision 2.0.
-# The route lock keeps the three detailed routes and the two ECO stages, each
-# up to 28.5 GB, apart. The three sign-off parts then run one after another,
-# since each sign-off command uses every core: in run r17 the 1.1 ECO's route
-# beside the 2.0 sign-off, and then two sign-off commands side by side, ran
-# the machine out of memory. Each sign-off part runs the sign-off command and
-# our own checks on its layout. Every part runs even when an earlier one
-# fails, and the target fails if any did. After a change that moves the
-# recorded figures, run it with SIGNOFF_FLAGS=--record (release 1.0),
-# ECO_SIGNOFF_FLAGS=--record (revision 1.1) or GRADE_SIGNOFF_FLAGS=--record
-# (revision 2.0) and commit runs/signoff.csv.
+# The pins and outline of both grades are held to those of release 1.0, which
+# its floorplan stage places. Revision 1.2 is built beside revision 2.1; the
+# route lock keeps the two detailed routes, each up to 28 GB, apart. The two
+# sign-off parts then run one after another, since each sign-off command
+# uses every core. Each part writes the hand-off views and runs the sign-off
+# command, our own checks and the counters' proof on its layout. Every part
+# runs even when an earlier one fails, and the target fails if any did. After
+# a change that moves the recorded figures, run it with SIGNOFF_FLAGS=--record
+# (revision 1.2) or GRADE_SIGNOFF_FLAGS=--record (revision 2.1) and commit
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
-	$(MAKE) -j2 -k release-eco-layout grade-flow || status=1; \
+	$(MAKE) release-floorplan || status=1; \
+	$(MAKE) -j2 -k layout grade-flow || status=1; \
 	$(MAKE) release-signoff || status=1; \
+	$(MAKE) proof || status=1; \
 	$(MAKE) grade-checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
-release-eco-layout:
-	@status=0; \
-	$(MAKE) release-layout || status=1; \
-	$(MAKE) eco-layout || status=1; \
-	exit $$status
+RELEASE_DIR = build/flow
+release-floorplan:
+	$(MAKE) $(RELEASE_DIR)/2_floorplan.odb FLOW_DIR=$(RELEASE_DIR) DESIGN_JSON=design.json
 
-release-layout: gds $(FLOW_DIR)/layout.png
+layout: eco-source
+	$(MAKE) gds $(FLOW_DIR)/layout.png
 
 release-signoff:
 	@status=0; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k check-scan-shift check-clocks check-utilization check-vt check-models loop-report || status=1; \
+	$(MAKE) -k check-scan-shift check-clocks check-utilization check-vt check-sram-derate check-models loop-report || status=1; \
 	exit $$status

@@ -383,6 +383,34 @@ dict for {gate mean} [group_means $sinks gate] {
     }
 }
 
+# Late leaves move up the same way, in the 937.5 ps grade only. A leaf
+# buffer whose registers lie far from the rest of its gate's group can
+# arrive 60 ps after the registers' mean, over the insertion limit and the
+# port registers' window. Only such outliers move.
+if {$::env(CTS_LATE_LEAVES_UP)} {
+    dict for {driver mean} [group_means $sinks driver] {
+        if {[is_gate $driver] || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set error [expr {$mean - $target}]
+        if {$error <= 40.0} continue
+        set input [tree_input $driver]
+        while {$error > 20.0} {
+            set upper_cell [tree_driver $input]
+            if {$upper_cell eq "" || ![string match BUF* [[$upper_cell getMaster] getName]]} break
+            set previous [$input getNet]
+            $input disconnect
+            $input connect [[tree_input $upper_cell] getNet]
+            set moved [expr {[dict get [group_means [lsearch -all -inline -exact -index 1 $sinks $driver] driver] $driver] - $target}]
+            if {abs($moved) >= abs($error)} {
+                $input disconnect
+                $input connect $previous
+                break
+            }
+            puts [format "cts: leaf %s moved up from %+.1f to %+.1f ps off the target" [$driver getName] $error $moved]
+            set error $moved
+        }
+    }
+}
+
 # Early groups get delay buffers, first at the gates and then at the leaves.
 set step 20.0
 foreach key {gate driver driver driver} {

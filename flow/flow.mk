@@ -2,8 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
 # SPEED GRADE
-# GRADE 1066 builds releases 1.0 and 1.1, and GRADE 1200 builds revision 2.0
-# in its own tree. Every setting that differs between the grades is here.
+# GRADE 1066 builds revision 1.2 from the copy under build/eco/src, and GRADE
+# 1200 builds revision 2.1 from its own tree. Every setting that differs
+# between the grades is here.
 # The two flows run side by side, so their thread counts add up to the
 # machine's 15 cores, and each is pinned so that a run repeats.
 GRADE ?= 1066
@@ -18,19 +19,22 @@ SIGNOFF_OUT ?= build/signoff_1200
 SYNTH_PERIOD_PS ?= 833.3
 CTS_BANKS_AT_LOOP = 1
 CTS_ROOT_OFF_MACROS = 1
+CTS_LATE_LEAVES_UP = 0
 ECO_REPAIR_DESIGN = 1
-# The 2.0 logic is about 10% larger on the same die, so the band reaches two
+# The 2.1 logic is about 10% larger on the same die, so the band reaches two
 # points over the 55% that the plan expects.
 UTIL_BAND ?= 50 57
 else ifeq ($(GRADE),1066)
 NUM_THREADS = 8
-FLOW_DIR ?= build/flow
-DESIGN_JSON ?= design.json
-SIGNOFF_CONFIG ?= signoff/nantahala_dql.toml
-SIGNOFF_OUT ?= build/signoff_full
+FLOW_DIR ?= build/grade_1066/flow
+CHECKS_DIR ?= build/grade_1066/checks
+DESIGN_JSON ?= build/eco/src/design.json
+SIGNOFF_CONFIG ?= signoff/nantahala_dql_1066.toml
+SIGNOFF_OUT ?= build/signoff_1066
 SYNTH_PERIOD_PS ?= 937.5
 CTS_BANKS_AT_LOOP = 0
 CTS_ROOT_OFF_MACROS = 0
+CTS_LATE_LEAVES_UP = 1
 ECO_REPAIR_DESIGN = 0
 else
 $(error unknown GRADE '$(GRADE)': 1066 or 1200)
@@ -45,7 +49,7 @@ RTL_FILES ?= $(shell jq -r '.files[]' $(DESIGN_JSON))
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) TMPDIR=/tmp \
 	RTL_FILES="$(RTL_FILES)" SYNTH_VTS="$(SYNTH_VTS)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
-	PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SDC=$(FLOW_SDC) CTS_BANKS_AT_LOOP=$(CTS_BANKS_AT_LOOP) CTS_ROOT_OFF_MACROS=$(CTS_ROOT_OFF_MACROS) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
+	PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SDC=$(FLOW_SDC) CTS_BANKS_AT_LOOP=$(CTS_BANKS_AT_LOOP) CTS_ROOT_OFF_MACROS=$(CTS_ROOT_OFF_MACROS) CTS_LATE_LEAVES_UP=$(CTS_LATE_LEAVES_UP) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
 OPENROAD = openroad -no_init
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl
 CONSTRAINTS = constraints/grade.sdc constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
@@ -67,8 +71,8 @@ define run_stage
 endef
 
 # A detailed route of the whole block peaks at about 28 GB, so two of them
-# would not fit in the machine's 48 GB. Routing stages of both grades and the
-# revision 1.1 ECO take this lock, and the second waits for the first.
+# would not fit in the machine's 48 GB. Routing stages of both grades take
+# this lock, and the second waits for the first.
 ROUTE_LOCK = build/route.lock
 
 .PHONY: synth scan floorplan gplace stitch place cts grt route eco final gds early check-floorplan check-floorplan-bad ci-flow FORCE
@@ -91,6 +95,7 @@ $(FLOW_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_VTS) $(SYNTH_PERIOD_PS),$(RTL_FILES) flow/synth.tcl)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL (make eco-source or grade-source first)"; exit 1; }
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 	@cat $(FLOW_DIR)/1_synth_summary.txt
 
@@ -140,7 +145,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 
 # CLOCK TREE AND TIMING REPAIR
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$(FLOW_SDC) $(CTS_BANKS_AT_LOOP) $(CTS_ROOT_OFF_MACROS),$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call stamp,$(FLOW_SDC) $(CTS_BANKS_AT_LOOP) $(CTS_ROOT_OFF_MACROS) $(CTS_LATE_LEAVES_UP),$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,4_cts,$(OPENROAD) -exit flow/cts.tcl)
@@ -216,6 +221,7 @@ check-floorplan-bad: $(CHECK_DB)
 ci-flow:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) stitch
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan CHECK_DB=$(FLOW_DIR)/3_stitch.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-sram-derate SRAM_DB=$(FLOW_DIR)/3_stitch.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) early EARLY_DB=$(FLOW_DIR)/3_stitch.odb
 
 FORCE:

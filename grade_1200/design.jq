@@ -1,2 +1,2 @@
-walk(if type == "string" then sub("^build/eco/src/"; $source) else . end)
+walk(if type == "string" then gsub("build/eco/src/"; $source) else . end)
 | (.clocks[] | select(.port == "clk")) |= (.period_ns = ($period | tonumber) | .target_ns = ($period | tonumber))

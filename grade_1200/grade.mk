@@ -1,6 +1,6 @@
-# REVISION 2.0 SOURCES
-# The revision 1.1 copy with the modules of grade_1200/rtl replaced whole.
-# Bench, vectors, model and SRAM models come unchanged from the 1.1 copy.
+# REVISION 2.1 SOURCES
+# The revision 1.2 copy with the modules of grade_1200/rtl replaced whole.
+# Bench, vectors, model and SRAM models come unchanged from the 1.2 copy.
 GRADE_DIR = build/grade_1200
 GRADE_SRC ?= $(GRADE_DIR)/src
 GRADE_MODULES ?= $(sort $(wildcard grade_1200/rtl/*.v))
@@ -15,21 +15,21 @@ $(GRADE_SRC)/source.stamp: $(ECO_SRC)/patch.stamp $(GRADE_MODULES) grade_1200/gr
 	mkdir -p $(GRADE_SRC)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(GRADE_SRC)/
 	@for file in $(GRADE_MODULES); do \
-		test -f $(GRADE_SRC)/rtl/$$(basename $$file) || { echo "grade-source: $$file replaces no module of the 1.1 RTL"; exit 1; }; \
+		test -f $(GRADE_SRC)/rtl/$$(basename $$file) || { echo "grade-source: $$file replaces no module of the 1.2 RTL"; exit 1; }; \
 		cp $$file $(GRADE_SRC)/rtl/; \
 	done
 	jq --arg period $(GRADE_PERIOD_NS) --arg source $(GRADE_SRC)/ -f grade_1200/design.jq $(ECO_SRC)/design.json > $(GRADE_SRC)/design.json
-	@! grep -q 'build/eco/src' $(GRADE_SRC)/design.json || { echo "grade-source: design.json still names the 1.1 copy"; exit 1; }
+	@! grep -q 'build/eco/src' $(GRADE_SRC)/design.json || { echo "grade-source: design.json still names the 1.2 copy"; exit 1; }
 	touch $@
 
-# REVISION 2.0 FUNCTION
-# The 1.1 bench on the 2.0 RTL, with mutants and coverage
+# REVISION 2.1 FUNCTION
+# The 1.2 bench on the 2.1 RTL, with mutants and coverage
 GRADE_SIGNOFF_FLAGS ?=
 GRADE_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 grade-function: grade-source
 	signoff run signoff/nantahala_dql_1200.toml --only $(GRADE_FUNCTION_CHECKS) --out build/signoff_1200_function
 
-# REVISION 2.0 FLOW
+# REVISION 2.1 FLOW
 # The shared flow, with the grade's settings from flow/flow.mk.
 GRADE_TARGET ?= gds $(GRADE_DIR)/flow/layout.png
 grade-flow: grade-source
@@ -40,9 +40,9 @@ grade-flow: grade-source
 grade-ci: grade-source
 	$(MAKE) GRADE=1200 ci-flow
 
-# REVISION 2.0 SIGN-OFF
+# REVISION 2.1 SIGN-OFF
 # From the RTL to GDS, then the hand-off views, the sign-off command and our
-# own checks on the 2.0 layout, and the counters' proof on the 2.0 ring.
+# own checks on the 2.1 layout, and the counters' proof on the 2.1 ring.
 grade-signoff:
 	@status=0; \
 	$(MAKE) grade-flow || status=1; \
@@ -56,7 +56,7 @@ grade-checks:
 	exit $$status
 
 # EXTRA BENCH, FAILING DEMONSTRATION
-# The extra bench in Icarus on the 2.0 RTL, with the kit's flop and clock gate
+# The extra bench in Icarus on the 2.1 RTL, with the kit's flop and clock gate
 # models. It must pass on its vectors and fail on the copy whose lane 29
 # expects infinity for a NaN scale.
 GRADE_EXTRA_DIR = $(GRADE_DIR)/extra

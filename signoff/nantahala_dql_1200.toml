@@ -2,7 +2,7 @@ include = ["signoff/nantahala_dql_1200.limits.toml", "signoff/nantahala_dql.comm
 design = "$source/design.json"
 patience = 3
 
-# The 2.0 source tree that make builds from the 1.1 copy
+# The 2.1 source tree that make builds from the 1.2 copy
 [vars]
 source = "build/grade_1200/src"
 
@@ -12,13 +12,12 @@ odb = "build/grade_1200/flow/6_final.odb"
 gds = "build/grade_1200/flow/6_final.gds"
 
 # The compute unit takes either grade without a change of its floorplan. The
-# pins are placed by the floorplan stage and kept through routing, so the
-# final database of release 1.0 holds the pin shapes and order that its
-# integrator was given.
+# floorplan stage places the pins, and routing keeps them, so release 1.0's
+# floorplan holds the pin shapes and order that its integrator was given.
 [frozen]
-start = "build/flow/6_final.odb"
+start = "build/flow/2_floorplan.odb"
 keep = ["pins", "pin_order", "outline"]
-reason = "revision 2.0 keeps the die, pin shapes, layers and order of release 1.0"
+reason = "revision 2.1 keeps the die, pin shapes, layers and order of release 1.0"
 
 # MODES
 # GRADE selects the period and the port budgets in constraints/grade.sdc.

@@ -1,6 +1,9 @@
 PYTHON ?= python3
 TB_BUILD ?= build/tb
-TB_RTL = $(wildcard rtl/*.v)
+# The four-state check runs on a revision's copy of the RTL, which make
+# eco-source (1.2) or make grade-source (2.1) builds first.
+TB_SOURCE ?= build/eco/src
+TB_RTL = $(patsubst rtl/%,$(TB_SOURCE)/rtl/%,$(wildcard rtl/*.v))
 TB_MODELS = $(wildcard tb/models/*.v)
 TB_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -23,7 +26,7 @@ cases-check:
 # FOUR-STATE CHECK AFTER RESET
 
 $(TB_BUILD)/xcheck.vvp: tb/xcheck_tb.v $(TB_RTL) $(TB_MODELS)
-	@test -n "$(TB_RTL)" || { echo "xcheck: no RTL in rtl/"; exit 1; }
+	@test -n "$(TB_RTL)" || { echo "xcheck: no RTL in $(TB_SOURCE)/rtl"; exit 1; }
 	@test -f "$(TB_CELLS)" || { echo "xcheck: cell models not found at $(TB_CELLS)"; exit 1; }
 	mkdir -p $(TB_BUILD)
 	iverilog -g2012 -s xcheck_tb -o $@ tb/xcheck_tb.v $(TB_RTL) $(TB_MODELS) $(TB_CELLS)

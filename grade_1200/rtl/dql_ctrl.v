@@ -25,6 +25,10 @@ module dql_ctrl #(
 
     // fill interlock
     input  wire [1:0]   fill_pending,       // a fill stage holds data of the tile
+    input  wire [5:0]   fill_code_wait,     // per tile, code writes up to its last held beat
+    input  wire [3:0]   fill_scale_wait,    // per tile, scale beat writes up to its last held beat
+    input  wire         fill_code_written,
+    input  wire         fill_scale_written,
 
     // queue head
     output wire         head_tile,
@@ -98,6 +102,11 @@ module dql_ctrl #(
     reg                   head_first_single;
 
     wire [3*ENTRY_BITS-1:0] queue_entry;
+    wire [2:0]            queue_fresh;
+    wire [8:0]            queue_code_wait;
+    wire [5:0]            queue_scale_wait;
+    wire [8:0]            queue_code_kept;
+    wire [5:0]            queue_scale_kept;
     reg  [1:0]            queue_read;
     reg  [1:0]            queue_write;
     reg  [1:0]            queue_count;
@@ -171,8 +180,81 @@ module dql_ctrl #(
             end
 
             assign queue_entry[ENTRY_BITS*entry +: ENTRY_BITS] = stored;
+
+            // fill beats this descriptor waits for
+            reg        fresh;               // taken at the last edge
+            reg  [2:0] code_wait;
+            reg  [1:0] scale_wait;
+
+            wire [2:0] code_kept;
+            wire [1:0] scale_kept;
+
+            assign code_kept  = fresh ? fill_code_wait[3*stored[48] +: 3] : code_wait;
+            assign scale_kept = fresh ? fill_scale_wait[2*stored[48] +: 2] : scale_wait;
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    fresh      <= 1'b0;
+                    code_wait  <= 3'd0;
+                    scale_wait <= 2'd0;
+                end else begin
+                    fresh      <= queue_push & (queue_write == entry);
+                    code_wait  <= code_kept - {2'd0, fill_code_written & (code_kept != 3'd0)};
+                    scale_wait <= scale_kept - {1'b0, fill_scale_written & (scale_kept != 2'd0)};
+                end
+            end
+
+            assign queue_fresh[entry]            = fresh;
+            assign queue_code_wait[3*entry +: 3]  = code_wait;
+            assign queue_scale_wait[2*entry +: 2] = scale_wait;
+            assign queue_code_kept[3*entry +: 3]  = code_kept;
+            assign queue_scale_kept[2*entry +: 2] = scale_kept;
         end
     endgenerate
+
+    // FILL INTERLOCK
+    // A descriptor waits only for the fill beats of its tile taken on or
+    // before its own edge. In the cycle after that edge its counts are the
+    // fill's positions for the tile; after that it keeps its own and lowers
+    // them on each write of the matching stream. The head keeps a flag of
+    // whether it still waits, so dispatch starts from flops.
+    reg  [1:0] head_fresh;              // by tile, taken from the port at the last edge
+    reg  [2:0] head_code_wait;
+    reg  [1:0] head_scale_wait;
+    reg        head_waits;
+
+    wire       head_from_port;
+    wire [2:0] head_code_kept;
+    wire [1:0] head_scale_kept;
+    wire       head_code_busy;
+    wire       head_scale_busy;
+    wire       head_waiting;
+
+    assign head_from_port  = head_load & !queue_pop;
+    assign head_code_kept  = queue_pop ? queue_code_kept[3*queue_read +: 3] :
+                             (head_fresh != 2'd0) ? fill_code_wait[3*head_tile +: 3] : head_code_wait;
+    assign head_scale_kept = queue_pop ? queue_scale_kept[2*queue_read +: 2] :
+                             (head_fresh != 2'd0) ? fill_scale_wait[2*head_tile +: 2] : head_scale_wait;
+
+    // written last, because the grants arrive late
+    assign head_code_busy  = fill_code_written ? (head_code_kept > 3'd1) : (head_code_kept != 3'd0);
+    assign head_scale_busy = fill_scale_written ? (head_scale_kept > 2'd1) : (head_scale_kept != 2'd0);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            head_fresh      <= 2'd0;
+            head_code_wait  <= 3'd0;
+            head_scale_wait <= 2'd0;
+            head_waits      <= 1'b0;
+        end else begin
+            head_fresh      <= {2{head_from_port}} & {desc_tile, !desc_tile};
+            head_code_wait  <= {3{!head_from_port}} & (head_code_kept - {2'd0, fill_code_written & (head_code_kept != 3'd0)});
+            head_scale_wait <= {2{!head_from_port}} & (head_scale_kept - {1'b0, fill_scale_written & (head_scale_kept != 2'd0)});
+            head_waits      <= !head_from_port & (head_code_busy | head_scale_busy);
+        end
+    end
+
+    assign head_waiting = head_waits | ((head_fresh & fill_pending) != 2'd0);
 
     // FIRST ROW OF AN UNTRANSPOSED FRAGMENT
     // The banks and addresses of the first row's lines are worked out as
@@ -361,12 +443,11 @@ module dql_ctrl #(
     // DISPATCH
     // Whether the head may go to an engine, apart from the fill interlock,
     // is registered from its next value, so the engines' take logic starts
-    // at flops. Only the fill stages' pending flags come through logic.
+    // at flops. Only the interlock's flags come through logic.
     reg  unpack_open;
     reg  cturn_open;
     wire transpose_next;
     wire open_next;
-    wire head_pending;
 
     assign transpose_next = head_load ? source_entry[49] : head_transpose;
     assign open_next      = head_valid_next & !order_valid_next[15];
@@ -381,9 +462,8 @@ module dql_ctrl #(
         end
     end
 
-    assign head_pending      = head_tile ? fill_pending[1] : fill_pending[0];
-    assign unpack_desc_valid = unpack_open & !head_pending;
-    assign cturn_desc_valid  = cturn_open & !head_pending;
+    assign unpack_desc_valid = unpack_open & !head_waiting;
+    assign cturn_desc_valid  = cturn_open & !head_waiting;
 
     // BANK ARBITRATION
     // The current engine gets all it asks for. The other engine gets what
@@ -425,7 +505,12 @@ module dql_ctrl #(
 
     // CHECKS
     // No bank goes to two requesters, and the address multiplexer follows
-    // the requester that won.
+    // the requester that won. The head is held while the fill still holds
+    // a beat that it counts.
+    wire head_holds;
+
+    assign head_holds = (head_fresh != 2'd0) ? fill_pending[head_tile] : ((head_code_wait != 3'd0) | (head_scale_wait != 2'd0));
+
     always @(posedge clk) begin
         if (!reset) begin
             assert ((unpack_bank_won & cturn_bank_grant) == 4'd0);
@@ -440,9 +525,42 @@ module dql_ctrl #(
             assert (!push || !order_full);
             assert (current_cturn == (order_valid[0] & order[0]));
             assert (merge_cturn == {MERGE_COPIES{current_cturn}});
-            assert (unpack_desc_valid == (head_valid & !fill_pending[head_tile] & !order_full & !head_transpose));
-            assert (cturn_desc_valid == (head_valid & !fill_pending[head_tile] & !order_full & head_transpose));
+            assert (unpack_desc_valid == (head_valid & !head_holds & !order_full & !head_transpose));
+            assert (cturn_desc_valid == (head_valid & !head_holds & !order_full & head_transpose));
         end
     end
+
+    // A descriptor waits for no more writes than the fill holds of its tile,
+    // and the head's flag follows its counts.
+    always @(posedge clk) begin
+        if (!reset) begin
+            assert ((head_fresh == 2'd0) || (head_fresh == {head_tile, !head_tile}));
+            assert (head_waits == ((head_code_wait != 3'd0) | (head_scale_wait != 2'd0)));
+            if (head_valid) begin
+                assert (head_code_wait <= fill_code_wait[3*head_tile +: 3]);
+                assert (head_scale_wait <= fill_scale_wait[2*head_tile +: 2]);
+            end
+        end
+    end
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 3; slot = slot + 1) begin : g_queue_check
+            localparam [1:0] SLOT = slot;
+
+            wire [1:0] distance;
+            wire       tile;
+
+            assign distance = SLOT + ((queue_read <= SLOT) ? 2'd0 : 2'd3) - queue_read;
+            assign tile     = queue_entry[ENTRY_BITS*slot + 48];
+
+            always @(posedge clk) begin
+                if (!reset && (distance < queue_count) && !queue_fresh[slot]) begin
+                    assert (queue_code_wait[3*slot +: 3] <= fill_code_wait[3*tile +: 3]);
+                    assert (queue_scale_wait[2*slot +: 2] <= fill_scale_wait[2*tile +: 2]);
+                end
+            end
+        end
+    endgenerate
 
 endmodule

@@ -18,6 +18,10 @@ module dql_fill (
 
     // interlock
     output wire [1:0]   pending,            // a stage holds data of the tile
+    output wire [5:0]   code_wait,          // per tile, code writes up to its last held beat
+    output wire [3:0]   scale_wait,         // per tile, scale beat writes up to its last held beat
+    output wire         code_written,
+    output wire         scale_written,
 
     // code bank writes
     output wire [3:0]   bank_request,
@@ -312,7 +316,93 @@ module dql_fill (
 
     assign pending = pending_held;
 
+    // STREAM POSITIONS
+    // Code beats are written in order through the write buffer and scale
+    // beats in order through the packer, but either stream can overtake the
+    // other. Each tile therefore keeps, per stream, the position of its last
+    // held beat, counted from that stream's next write. A descriptor takes
+    // its tile's positions as they stand after its own edge and waits for
+    // that many writes of each stream, so later beats never hold it.
+    wire [2:0] code_held;
+    wire [1:0] scale_held;
+
+    assign code_held  = buffer_count + {2'd0, input_valid & !input_scale};
+    assign scale_held = {1'b0, packer_valid} + {1'b0, input_valid & input_scale};
+
+    genvar tile;
+    generate
+        for (tile = 0; tile < 2; tile = tile + 1) begin : g_position
+            reg  [2:0] code_position;
+            reg  [1:0] scale_position;
+
+            wire       code_taken;
+            wire       scale_taken;
+            wire [2:0] code_lower;
+            wire [1:0] scale_lower;
+            wire [2:0] code_next;
+            wire [1:0] scale_next;
+
+            assign code_taken  = accept & !fill_scale & (fill_addr[9] == tile);
+            assign scale_taken = accept & fill_scale & (fill_addr[9] == tile);
+            assign code_lower  = code_position - {2'd0, code_position != 3'd0};
+            assign scale_lower = scale_position - {1'b0, scale_position != 2'd0};
+
+            assign code_next  = code_taken ? (buffer_pop ? code_held : code_held + 3'd1) :
+                                             (buffer_pop ? code_lower : code_position);
+            assign scale_next = scale_taken ? (packer_done ? scale_held : scale_held + 2'd1) :
+                                              (packer_done ? scale_lower : scale_position);
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    code_position  <= 3'd0;
+                    scale_position <= 2'd0;
+                end else begin
+                    code_position  <= code_next;
+                    scale_position <= scale_next;
+                end
+            end
+
+            assign code_wait[3*tile +: 3]  = code_position;
+            assign scale_wait[2*tile +: 2] = scale_position;
+        end
+    endgenerate
+
+    assign code_written  = buffer_pop;
+    assign scale_written = packer_done;
+
     // CHECKS
+    // Each tile's positions name its last held beat in each stream, counted
+    // from the stream's next write.
+    function automatic [2:0] last_code(input target);
+        reg [2:0] step;
+        reg [1:0] index;
+        begin
+            last_code = 3'd0;
+            index     = buffer_read;
+            for (step = 3'd1; step <= 3'd4; step = step + 3'd1) begin
+                if (step <= buffer_count && buffer_tile[index] == target) begin
+                    last_code = step;
+                end
+                index = index + 2'd1;
+            end
+            if (input_valid && !input_scale && input_addr[9] == target) begin
+                last_code = code_held;
+            end
+        end
+    endfunction
+
+    function automatic [1:0] last_scale(input target);
+        begin
+            last_scale = 2'd0;
+            if (packer_valid && packer_tile == target) begin
+                last_scale = 2'd1;
+            end
+            if (input_valid && input_scale && input_addr[9] == target) begin
+                last_scale = scale_held;
+            end
+        end
+    endfunction
+
     always @(posedge clk) begin
         if (!reset) begin
             assert (!input_to_buffer || (buffer_count != 3'd4));
@@ -322,6 +412,12 @@ module dql_fill (
             assert (!accept || !input_valid || input_leaves);
             assert (pending[0] == ((input_valid & !input_addr[9]) | ((buffer_valid & ~buffer_tile) != 4'd0) | (packer_valid & !packer_tile)));
             assert (pending[1] == ((input_valid & input_addr[9]) | ((buffer_valid & buffer_tile) != 4'd0) | (packer_valid & packer_tile)));
+            assert (code_wait[2:0] == last_code(1'b0));
+            assert (code_wait[5:3] == last_code(1'b1));
+            assert (scale_wait[1:0] == last_scale(1'b0));
+            assert (scale_wait[3:2] == last_scale(1'b1));
+            assert (pending[0] == ((code_wait[2:0] != 3'd0) | (scale_wait[1:0] != 2'd0)));
+            assert (pending[1] == ((code_wait[5:3] != 3'd0) | (scale_wait[3:2] != 2'd0)));
         end
     end
 

@@ -62,14 +62,34 @@ module dql_lane (
         endcase
     end
 
-    // The merge multiplexer in front of this stage is slow, so the shift that normalizes the
-    // magnitude and the special cases are left to the multiply stage.
+    // Shift that normalizes a subnormal scale, 0 for every other scale
+    wire       scale_exponent_zero;
+    reg  [2:0] scale_shift;
+
+    assign scale_exponent_zero = (scale[14:7] == 8'h00);
+
+    always @(*) begin
+        casez ({scale_exponent_zero, scale[6:0]})
+            8'b11??????: scale_shift = 3'd1;
+            8'b101?????: scale_shift = 3'd2;
+            8'b1001????: scale_shift = 3'd3;
+            8'b10001???: scale_shift = 3'd4;
+            8'b100001??: scale_shift = 3'd5;
+            8'b1000001?: scale_shift = 3'd6;
+            8'b10000001: scale_shift = 3'd7;
+            default:     scale_shift = 3'd0;
+        endcase
+    end
+
+    // The merge multiplexer in front of this stage is slow, so the special cases and the shifts
+    // that normalize the magnitude and the scale are left to the multiply stage.
     reg       decode_sign;
     reg [6:0] decode_magnitude;          // below bit 7, which is set only with a leading one there
     reg [2:0] decode_leading;
     reg       decode_fp4;
     reg [7:0] decode_exponent;
     reg [6:0] decode_fraction;
+    reg [2:0] decode_shift;
 
     always @(posedge clk_decode) begin
         decode_sign      <= code_sign ^ scale[15];
@@ -78,6 +98,7 @@ module dql_lane (
         decode_fp4       <= format_fp4;
         decode_exponent  <= scale[14:7];
         decode_fraction  <= scale[6:0];
+        decode_shift     <= scale_shift;
     end
 
     // MULTIPLY
@@ -99,17 +120,23 @@ module dql_lane (
             special = SPECIAL_NAN;
         end else if (exponent_max) begin
             special = SPECIAL_INF;
-        end else if (exponent_zero || code_zero) begin
+        end else if ((exponent_zero && fraction_zero) || code_zero) begin
             special = SPECIAL_ZERO;
         end else begin
             special = SPECIAL_NONE;
         end
     end
 
-    // Normalize the magnitude, so the product's leading one can only sit in bit 15 or 14.
+    // Normalize the magnitude and a subnormal scale side by side, so the product's leading one can
+    // only sit in bit 15 or 14. Such a scale then counts as exponent 1 less the shift, which is at
+    // most 0.
     wire [6:0] magnitude_normalized;     // below the leading one
+    wire [6:0] fraction_normalized;      // below the leading one
+    wire [7:0] scale_exponent;
 
     assign magnitude_normalized = decode_magnitude << (3'd7 - decode_leading);
+    assign fraction_normalized  = decode_fraction << decode_shift;
+    assign scale_exponent       = {decode_exponent[7:1], decode_exponent[0] | exponent_zero};
 
     // Eight partial products reduced to a sum and a carry row by four levels of 3:2 compressors.
     wire [7:0]  multiplicand;
@@ -127,9 +154,9 @@ module dql_lane (
     wire [15:0] carry_e;
     wire [15:0] sum_f;
     wire [15:0] carry_f;
-    wire [8:0]  exponent_base;
+    wire [9:0]  exponent_base;
 
-    assign multiplicand = {1'b1, decode_fraction};
+    assign multiplicand = {1'b1, fraction_normalized};
     // A leading one in bit 7 comes only from the INT8 code -128, whose lower bits are zero, so the
     // normalized magnitude's bit 0 is never set.
     assign multiplier   = {1'b1, magnitude_normalized[6:1], 1'b0};
@@ -157,13 +184,14 @@ module dql_lane (
     assign sum_f   = sum_e ^ carry_e ^ carry_d;
     assign carry_f = ((sum_e & carry_e) | (sum_e & carry_d) | (carry_e & carry_d)) << 1;
 
-    // Biased exponent of the result when the product's leading one is bit 14.
-    assign exponent_base = {1'b0, decode_exponent} + {6'd0, decode_leading} - {8'd0, decode_fp4};
+    // Biased exponent of the result when the product's leading one is bit 14, in two's complement
+    // because a subnormal scale can take it below 0.
+    assign exponent_base = {2'd0, scale_exponent} + {7'd0, decode_leading} - {9'd0, decode_fp4} - {7'd0, decode_shift};
 
     reg        multiply_sign;
     reg [15:0] multiply_sum;
     reg [15:0] multiply_carry;
-    reg [8:0]  multiply_base;
+    reg [9:0]  multiply_base;
     reg [1:0]  multiply_special;
 
     always @(posedge clk_multiply) begin
@@ -184,6 +212,8 @@ module dql_lane (
     wire        base_254;
     wire        base_253;
     wire        base_zero;
+    wire        base_minus_one;
+    wire        base_below_minus_one;
 
     assign product     = multiply_sum + multiply_carry;
     assign product_top = product[15];
@@ -191,10 +221,12 @@ module dql_lane (
     assign guard       = product_top ? product[7] : product[6];
     assign sticky      = (product[5:0] != 6'd0) || (product_top && product[6]);
 
-    assign base_above_254 = (multiply_base >= 9'd255);
-    assign base_254       = (multiply_base == 9'd254);
-    assign base_253       = (multiply_base == 9'd253);
-    assign base_zero      = (multiply_base == 9'd0);
+    assign base_above_254       = !multiply_base[9] && (multiply_base[8:0] >= 9'd255);
+    assign base_254             = (multiply_base == 10'd254);
+    assign base_253             = (multiply_base == 10'd253);
+    assign base_zero            = (multiply_base == 10'd0);
+    assign base_minus_one       = (multiply_base == 10'h3FF);
+    assign base_below_minus_one = multiply_base[9] && !base_minus_one;
 
     reg       normalize_sign;
     reg [6:0] normalize_mantissa;
@@ -206,20 +238,24 @@ module dql_lane (
     reg       normalize_254;
     reg       normalize_253;
     reg       normalize_zero;
+    reg       normalize_minus_one;
+    reg       normalize_below_minus_one;
     reg [1:0] normalize_special;
 
     always @(posedge clk_normalize) begin
-        normalize_sign      <= multiply_sign;
-        normalize_mantissa  <= mantissa;
-        normalize_guard     <= guard;
-        normalize_sticky    <= sticky;
-        normalize_top       <= product_top;
-        normalize_base      <= multiply_base[7:0];
-        normalize_above_254 <= base_above_254;
-        normalize_254       <= base_254;
-        normalize_253       <= base_253;
-        normalize_zero      <= base_zero;
-        normalize_special   <= multiply_special;
+        normalize_sign            <= multiply_sign;
+        normalize_mantissa        <= mantissa;
+        normalize_guard           <= guard;
+        normalize_sticky          <= sticky;
+        normalize_top             <= product_top;
+        normalize_base            <= multiply_base[7:0];
+        normalize_above_254       <= base_above_254;
+        normalize_254             <= base_254;
+        normalize_253             <= base_253;
+        normalize_zero            <= base_zero;
+        normalize_minus_one       <= base_minus_one;
+        normalize_below_minus_one <= base_below_minus_one;
+        normalize_special         <= multiply_special;
     end
 
     // ROUND
@@ -236,7 +272,7 @@ module dql_lane (
     assign increment      = {1'b0, normalize_top} + {1'b0, rounded[7]};
     assign final_exponent = normalize_base + {6'd0, increment};
     assign overflow       = normalize_above_254 || (normalize_254 && (increment != 2'd0)) || (normalize_253 && increment[1]);
-    assign underflow      = normalize_zero && (increment == 2'd0);
+    assign underflow      = normalize_below_minus_one || (normalize_minus_one && !increment[1]) || (normalize_zero && (increment == 2'd0));
 
     always @(posedge clk_round) begin
         if (normalize_special == SPECIAL_NAN) begin

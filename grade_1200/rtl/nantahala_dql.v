@@ -99,6 +99,10 @@ module nantahala_dql #(
 
     // FILL
     wire [1:0]   fill_pending;
+    wire [5:0]   fill_code_wait;
+    wire [3:0]   fill_scale_wait;
+    wire         fill_code_written;
+    wire         fill_scale_written;
     wire [3:0]   fill_bank_request;
     wire [7:0]   fill_bank_address;
     wire [127:0] fill_bank_data;
@@ -122,6 +126,10 @@ module nantahala_dql #(
         .fill_enable      (fill_enable),
         .fill_credit      (fill_credit),
         .pending          (fill_pending),
+        .code_wait        (fill_code_wait),
+        .scale_wait       (fill_scale_wait),
+        .code_written     (fill_code_written),
+        .scale_written    (fill_scale_written),
         .bank_request     (fill_bank_request),
         .bank_address     (fill_bank_address),
         .bank_write_data  (fill_bank_data),
@@ -220,6 +228,10 @@ module nantahala_dql #(
         .desc_enable          (desc_enable),
         .desc_credit          (desc_credit),
         .fill_pending         (fill_pending),
+        .fill_code_wait       (fill_code_wait),
+        .fill_scale_wait      (fill_scale_wait),
+        .fill_code_written    (fill_code_written),
+        .fill_scale_written   (fill_scale_written),
         .head_tile            (head_tile),
         .head_line            (head_line),
         .head_offset          (head_offset),

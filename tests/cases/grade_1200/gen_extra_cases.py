@@ -3,8 +3,12 @@ import random
 import sys
 from pathlib import Path
 
+# The model of the revision 1.2 copy, which make builds under build/eco/src.
 ROOT = Path(__file__).resolve().parents[3]
-sys.path.insert(0, str(ROOT / "model"))
+MODEL = ROOT / "build" / "eco" / "src" / "model"
+if not (MODEL / "dql_model.py").is_file():
+    sys.exit(f"gen_extra_cases: no model at {MODEL} (make eco-source first)")
+sys.path.insert(0, str(MODEL))
 
 import dql_model as m  # noqa: E402
 
