@@ -10,7 +10,9 @@ before its ECO, added cases 20 to 24, and its bench and a rebuild of release
 1.0 added cases 25 and 26. A reading of revision 2.0, the 1,200 MHz grade,
 against the requirements, the 2.0 limits and the released records added
 cases 27 to 32, and its trial on the 1.1 layout, its placements and its
-first full passes added cases 33 to 35. Each row gives the
+first full passes added cases 33 to 35. Faults found in the released 1.0, 1.1
+and 2.0 designs added cases 36 to 38, which revisions 1.2 and 2.1 repair.
+Each row gives the
 failing case, its severity, the fix (or the reason for none) and the test or run
 that covers it. The runs named here are the testbench runs listed in the plan's
 section Verification and the records in runs/.
@@ -78,9 +80,9 @@ section Verification and the records in runs/.
        accepted at edge F and a transposed descriptor for that tile accepted at
        F+1 read stale scales.
      - medium
-     - A descriptor waits at the queue head while any fill stage (input
-       register, write buffer, scale packer) holds data of its tile, and a scale
-       beat stays pending until its fourth word is written.
+     - A descriptor waits at the queue head until every fill beat of its
+       tile accepted on or before its own edge is written, a scale beat to its
+       fourth word (see case 36).
      - ``fill_race`` (fills ending on code and on scale beats, descriptor in the
        same and the next cycle)
    * - 7
@@ -345,9 +347,9 @@ section Verification and the records in runs/.
        counts it. On the second 2.0 placement the flow read -30.0 ps where
        the functional SDC gave -58.0 ps on the same path.
      - medium
-     - The grade setting gives the SRAM pins' setup uncertainty in the flow's
-       SDC, 28 ps for 2.0. Releases 1.0 and 1.1 keep their layouts and were
-       signed off with the uncertainty counted.
+     - The flow's SDC gives the SRAM pins' setup uncertainty, 28 ps, in both
+       grades. Releases 1.0 and 1.1 were built without it and signed off with
+       the uncertainty counted.
      - Placed timing of the 2.0 trial (runs/r13_grade_trial.rst)
    * - 34
      - The fill's bank request and address came out of the read pointer's
@@ -372,3 +374,39 @@ section Verification and the records in runs/.
        VSS and 1.41% on VDD.
      - The sign-off command's ir check on the r17 layout, SIGNOFF PASS in
        the release run (runs/r17_release_2_0.rst)
+   * - 36
+     - A descriptor waited at the queue head while any fill stage held a beat
+       of its tile, however late the beat was accepted. Code beats to tile 0
+       at full rate with a tile 0 descriptor accepted in cycle 20 held its
+       first row until about 11 cycles after the stream stopped (3,011 cycles
+       in a 3,000-cycle stream), and a tile 1 descriptor behind it as long.
+     - high
+     - Each descriptor takes, after its acceptance edge, the number of code
+       writes and scale-beat writes still to come up to its tile's last held
+       beat, and waits only for those. Code and scale beats are counted apart,
+       because each stream is written in order but either can overtake the
+       other.
+     - ``fill_stream`` (fails on the 1.1 RTL with the first row 299 cycles
+       after acceptance)
+   * - 37
+     - A subnormal scale counted as zero. INT8 code 5 with scale 0x0040
+       (2^-127) gave 0x0000 instead of 0x0120, and INT4 -8 with scale 0x0010
+       gave 0x8000 instead of 0x8080. The plan's Numerics rule 3 and the model
+       stated the same rule.
+     - high
+     - The lane normalizes a subnormal scale's fraction beside the code's
+       magnitude and carries the exponent base in two's complement, so only
+       a rounded result below 2^-126 flushes. Rule 3 and the model changed
+       with it.
+     - ``numeric`` (its subnormal segment fails on the 1.1 RTL with 216
+       wrong lanes); the model's unit checks
+   * - 38
+     - The SRAM derate of 10% for the typical-only view was set with
+       ``-cell_delay``, which OpenSTA applies to the macros' delay arcs and not
+       to their setup and hold checks, so every SRAM input was timed at SS and
+       FF with the typical 50 ps checks and no margin.
+     - medium
+     - ``constraints/common.sdc`` also derates the SRAMs' checks by 10%, with
+       the early factor above 1 so that hold grows too.
+     - ``make check-sram-derate`` on each layout (fails on the released SDC
+       with every check at 50 ps); ``make check-sram-derate-bad``

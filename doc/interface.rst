@@ -46,13 +46,15 @@ A scale beat (``fill_scale`` = 1) writes eight BF16 scales: scale ``8*b + j`` of
 tile ``fill_addr[9]`` gets ``fill_data[16j+15:16j]``, where ``b`` is
 ``fill_addr[5:0]``. Bits ``fill_addr[8:6]`` are ignored. A tile has 512 scales.
 
-The port takes at most one beat a cycle, and at most one scale beat every four
-cycles, because a scale beat is written as four 32-bit words. ``fill_ready`` is
-low while the core is in reset, until the ring's configuration has landed after
-a core reset, while ``MODE.FILL_EN`` is 0, while the beats taken and not yet
-written (in the input register, the write buffer and the scale packer together)
-number as many as the fill credit allows, and while a scale beat waits for the
-packer. ``fill_ready`` does not depend on ``fill_valid`` in the same cycle.
+The port takes at most one beat a cycle. A scale beat is written as four 32-bit
+words, at most one a cycle, and one more scale beat can wait in the input
+register meanwhile. ``fill_ready`` is low while the core is in reset, until the
+ring's configuration has landed after a core reset, while ``MODE.FILL_EN`` is 0,
+while the beats taken and not yet written (in the input register, the write
+buffer and the scale packer together) number as many as the fill credit allows,
+and while a scale beat waits for the packer. It is high otherwise and does not
+depend on ``fill_valid`` in the same cycle. A source may withdraw or change an
+offer before it is taken.
 
 Descriptor port
 ---------------
@@ -95,11 +97,18 @@ rows, group by group and block by block.
 
 ``desc_ready`` is low while the core is in reset, until the ring's configuration
 has landed after a core reset, while ``MODE.DESC_EN`` is 0, and while the queue
-holds as many descriptors as the descriptor credit allows. It does not depend on
-``desc_valid`` in the same cycle. The queue has four entries, and a descriptor
-leaves it when its engine starts it. Each engine holds the descriptors it has
-started, so with the operand port stalled the block can take a few more
-descriptors than the credit (at most two more for each engine). Clearing ``DESC_EN`` stops only acceptance; queued
+holds as many descriptors as the descriptor credit allows. It is high otherwise
+and does not depend on ``desc_valid`` in the same cycle. A source may withdraw
+or change an offer before it is taken.
+
+The queue has four entries, and a descriptor leaves it when its engine starts
+it. Each engine holds the descriptors it has started, and a descriptor whose
+rows have all left its engine for the lanes and the operand skid counts against
+neither the queue nor an engine. With the operand port stalled the block can
+therefore take up to 15 descriptors more than the credit: six in the
+untransposed engine (when each row lies within one line), two in the transposed
+engine, and seven one-row descriptors whose rows fill the four lane stages and
+the three skid entries. Clearing ``DESC_EN`` stops only acceptance, and queued
 descriptors still run.
 
 Operand port
@@ -137,9 +146,10 @@ fill and descriptor read on one bank            the read goes first and the fill
                                                 follow the rows below
 fill beat of tile T accepted at or before the   the descriptor reads the beat's data
 edge that accepts a descriptor of tile T        (same edge included)
-fill beat of tile T accepted after a descriptor each line the descriptor reads is either old or
-of tile T and before the descriptor's last row  new, and each pair of scales ``2i``, ``2i+1``
-is taken                                        is either old or new; the order is free
+fill beat of tile T accepted after a descriptor at each read, each line and each pair of
+of tile T and before the descriptor's last row  scales ``2i``, ``2i+1`` that the descriptor
+is taken                                        reads is either old or new, and never older
+                                                than at an earlier read; the order is free
 fill of the other tile                          no effect on the descriptor
 fill and descriptor accepted in one cycle       as the third row: the descriptor sees the fill
 ring write to ``MODE`` or ``CREDIT`` while a    the new value is sent once the transfer in
@@ -190,7 +200,9 @@ Address  Register     Type  Reset    Function
                                      queue entries), bits 3:2 fill credit minus
                                      one (1 to 4 write-buffer beats); bits 7:4 read 0
 0x03     ``SNAP``     RW    0x00     a write requests a snapshot of the counters;
-                                     bit 0 reads 1 while one is in flight, bits
+                                     bit 0 reads 1 while one is in flight, for at
+                                     most 7 ``ring_clk`` cycles after the edge
+                                     that takes the write's ``DATA`` byte; bits
                                      7:1 read 0
 0x04-07  ``ROWS``     RO    0        rows counted up to the last snapshot, byte 0
                                      at 0x04
@@ -205,8 +217,9 @@ counts ``clk`` cycles with ``op_valid`` = 1 and ``op_ready`` = 0. Both count whi
 at one ``clk`` edge and restarts them at that same edge, from the row or stall
 of that edge (0 while ``COUNT_EN`` is 0), so no event is lost or counted twice.
 ``ROWS`` and ``STALLS`` therefore give the counts since the previous snapshot,
-or since the core reset. A counter stops at 0xFFFF_FFFF and holds there until a
-snapshot or a core reset restarts it. A ring reset returns ``ROWS`` and
+or since the core reset. Read while ``SNAP`` reads 1, each byte gives the count
+before or after the snapshot. A counter stops at 0xFFFF_FFFF and holds there
+until a snapshot or a core reset restarts it. A ring reset returns ``ROWS`` and
 ``STALLS`` to 0 and leaves the counters running, so the first snapshot after it
 gives the counts since the last snapshot taken before it. A snapshot still in
 flight when the ring reset starts is dropped in the ring, while the core may
@@ -220,7 +233,7 @@ the counters in 1.1, so revision 1.1 keeps the request through a ring reset
 while the core runs.
 
 ``MODE`` and ``CREDIT`` take effect in the core once their copy lands, within 6
-``ring_clk`` cycles and 6 ``clk`` cycles after the ``DATA`` byte of the write
+``ring_clk`` cycles plus 6 ``clk`` cycles after the ``DATA`` byte of the write
 enters the node. Writes to read-only registers are ignored.
 
 Resets
@@ -240,17 +253,17 @@ and ``CREDIT``. Rows in flight are lost, and a fill beat that was taken but not
 yet written leaves its line (or scale pair) either old or new. The rest of the
 weight buffer and scale table is kept. ``fill_ready`` and ``desc_ready`` stay low
 after the reset until the ring has sent its registers again and the copy has
-landed, within 8 ``ring_clk`` cycles and 6 ``clk`` cycles after the core leaves
-reset. The ring keeps its registers.
+landed, within 8 ``ring_clk`` cycles plus 6 ``clk`` cycles after the core
+leaves reset. The ring keeps its registers.
 
 A snapshot in flight when the core reset starts completes with the counters'
 value after the reset (zero). The ring waits 3 ``ring_clk`` cycles after the
 core's acknowledge arrives before it copies the held counts, and takes zero
-if the core was seen in reset during the snapshot. The outcome is therefore
-fixed for a reset whose ``rst_n`` is first sampled low within 2 ``ring_clk``
-cycles of the edge that takes the ``SNAP`` write's data byte: ``ROWS`` and
-``STALLS`` read zero. A reset that starts later, while ``SNAP`` still reads 1,
-gives either zero or the counts from before the reset.
+if the core was seen in reset during the snapshot. ``ROWS`` and ``STALLS``
+therefore read zero for a core reset that is under way at the edge that takes
+the ``SNAP`` write's ``DATA`` byte, or whose ``rst_n`` is first sampled low
+within 2 ``ring_clk`` cycles after that edge. A reset that starts later, while
+``SNAP`` still reads 1, gives either zero or the counts from before the reset.
 
 A ring reset alone (``ring_rst_n``) returns the ring registers to their reset
 values, drops a packet in progress and holds ``ring_out_valid`` low. The core
@@ -258,8 +271,8 @@ runs on with its copies of ``MODE`` and ``CREDIT`` until the reset values land.
 They land either at the start of the ring reset, when the reset ends a
 configuration transfer in the toggle's raised phase (after an odd number of
 transfers), or through the transfer forced when the ring reset ends; which one
-is free. Either way the core holds the reset values once the ring has left
-reset and that transfer has landed.
+is free. Either way the core holds the reset values within 8 ``ring_clk``
+cycles plus 6 ``clk`` cycles after the ring leaves reset.
 
 =============== =============================================== ==============================
 Reset           Minimum low time                                Reason

@@ -54,8 +54,9 @@ result is defined as follows, in this order:
 1. A NaN scale (exponent 255, fraction not 0) gives ``16'h7FC0``.
 2. An infinite scale gives ``16'h7FC0`` for a zero code, otherwise infinity
    with the sign below.
-3. A zero or subnormal scale (exponent 0) counts as zero, and gives a zero with
-   the sign below.
+3. A zero scale (exponent 0 and fraction 0) gives a zero with the sign below.
+   A subnormal scale (exponent 0, fraction ``f`` not 0) is worth
+   ``f/128 * 2^-126`` and follows rule 5 like any other scale.
 4. A zero code gives a zero with the sign below.
 5. Otherwise the exact product is rounded to 8 significant bits, to nearest
    with ties to even, with an unbounded exponent. If the rounded biased
@@ -146,7 +147,9 @@ the head of the order FIFO, which holds one entry per dispatched descriptor in
 acceptance order. Both engines can therefore work ahead on the next descriptor
 while the other one's rows are leaving.
 
-For an untransposed descriptor accepted at edge E with the block idle:
+The block is idle for a descriptor when no other descriptor is queued or
+running and no fill of its tile is pending. Fills of the other tile do not
+delay it. For an untransposed descriptor accepted at edge E with the block idle:
 
 =========== ================================================================
 Edge        Event
@@ -242,11 +245,17 @@ untransposed engine all or nothing, the transposed engine bank by bank), and the
 head of the fill write buffer gets its bank if it is still free. Each scale SRAM
 is arbitrated in the same order, with the scale-beat packer last.
 
-A descriptor waits at the queue head while any fill stage (input register,
-write buffer, scale packer) holds data of its tile, and the packer counts a scale
-beat as pending until its fourth word is written. A descriptor therefore reads
-every fill beat of its tile that was accepted on or before its own acceptance
-edge. Fills of a tile that a descriptor in flight is reading are free in order,
+A descriptor waits at the queue head until the fill beats of its tile that
+were accepted on or before its own acceptance edge are written, and no longer.
+After that edge it takes from the fill path two counts for its tile: the code
+writes, and the scale-beat writes, still to come up to and including the last
+beat of its tile held in the input register, the write buffer or the scale
+packer. It lowers each count on every write of that stream, of either tile,
+and a scale beat counts as written when its fourth word is. Code beats and
+scale beats are each written in order but can overtake each other, hence the
+two counts. A descriptor therefore reads every
+fill beat of its tile that was accepted on or before its acceptance edge, and
+beats accepted later never hold it back. Fills of a tile that a descriptor in flight is reading are free in order,
 line by line, as the interface note's ordering table states.
 
 Throughput
@@ -269,12 +278,15 @@ untransposed stream and 17 words in 32 cycles for a transposed one.
 
 With ``op_ready`` high the block transfers one row every cycle across
 descriptors, formats, orientations and tiles, provided the descriptors are
-queued in time and their tiles' fills are complete. An engine that is not
-current can only use what the current one leaves, so a transposed fragment that
-follows an untransposed one on the same tile needs about 40 rows of the earlier
-fragment to fetch its first block's scales and lines, and the workload keeps
-every fragment at 64 rows or more. A fill of the idle tile progresses during any
-fragment, at least every other cycle with transposed INT8 on the other tile.
+queued in time and their tiles' fills are complete and each fragment has two
+rows or more. A stream of one-row fragments can leave empty cycles, and at a
+descriptor credit of 1 it runs at half rate at most, because the queue then
+takes a descriptor every other cycle. An engine that is not current can only use what the current one leaves,
+so a transposed fragment that follows an untransposed one on the same tile
+needs about 40 rows of the earlier fragment to fetch its first block's scales
+and lines, and the workload keeps every fragment at 64 rows or more. A fill of
+the idle tile progresses during any fragment, at least every other cycle with
+transposed INT8 on the other tile.
 
 Clocks, resets and test
 -----------------------
@@ -521,7 +533,10 @@ interface note. It computes every operand row of a fragment from the fill and
 descriptor streams, bit-exactly, and has unit checks of its own, among them every
 INT4 and FP4 code against BF16 products worked by hand. ``model/gen_cases.py``
 writes the vectors of each bench run to ``tests/cases/bench``, and
-``make cases-check`` regenerates them and compares.
+``make cases-check`` regenerates them and compares. These files are those of
+release 1.0. Revisions 1.1 and 1.2 change copies of the RTL, model, generator
+and bench through the patches in ``eco/``, and ``make eco-source`` generates
+the copy's vectors again from its own model.
 
 The self-checking testbench (``tb/nantahala_dql_tb.sv``) was written from the
 specification and the model, not from the RTL. It compares every row with the
@@ -536,12 +551,22 @@ Run                 Covers
                     figures ``sustained_interval_pct`` and
                     ``first_row_latency_cycles``; activity for power
 ``backpressure``    random ``op_ready`` in every format, orientation and
-                    alignment (two seeds); held rows stay on the port
+                    alignment, in two passes from two seeds; held rows stay on
+                    the port
 ``race``            fills and descriptors of one tile in the same and the next
                     cycle, ending on code and on scale beats; other-tile fills
+``fill_stream``     code beats and then scale beats of one tile at full rate
+                    while descriptors of that tile and of the other tile are
+                    accepted, each first row within 19 cycles of its
+                    descriptor (9, two held scale beats of four words, and
+                    two); a core reset with beats held, then descriptors of
+                    both tiles with no fill, the first row within 10 cycles;
+                    a line accepted with its descriptor while transposed INT8
+                    reads of the other tile hold the write, at 16 phases
 ``partial``         partial blocks, several groups, every alignment, scale and
                     tile wrap
-``numeric``         every INT4 and FP4 code, INT8 corners, every scale exponent
+``numeric``         every INT4 and FP4 code, INT8 corners, every scale exponent,
+                    subnormal scales in every format and orientation
 ``ring``            every register, hop counts, served packets, mode and credit
                     effects, counters and snapshots
 ``reset_core``,     each reset alone and both together in mid-traffic, at the
@@ -552,8 +577,9 @@ Run                 Covers
 
 Our own short checks, each shown to fail once on a bad input:
 
-* ``make xcheck``: a four-state Icarus simulation in which no control output is
-  unknown after both resets (``make xcheck-bad`` shows it failing without reset);
+* ``make xcheck``: a four-state Icarus simulation of the 1.2 and 2.1 RTL in
+  which no control output is unknown after both resets (``make xcheck-bad``
+  shows it failing without reset);
 * ``make check-floorplan``: the placed design held to the floorplan and scan
   targets (``make check-floorplan-bad`` shows it failing on a turned macro).
 * ``make check-scan-shift``: a pattern shifted through each of the 16 chains of
@@ -564,10 +590,13 @@ Our own short checks, each shown to fail once on a bad input:
   the core, and the SLVT share (at most 25%);
 * ``make check-models``: the SS and FF timing models of the hand-off, timed
   alone with the port budgets, against the flat extracted port slacks;
+* ``make check-sram-derate``: every SRAM input's setup check at SS and hold
+  check at FF carries the 10% derate of the SRAMs' typical view
+  (``make check-sram-derate-bad`` shows it failing with the check derate at 1);
 * ``make loop-report``: the window request loop at SS, TT and FF on the final
   database, which fails if any timing exception matches it.
 
-Each of the checks from ``check-scan-shift`` to ``check-models`` has a
+Each of the checks from ``check-scan-shift`` to ``check-sram-derate`` has a
 ``-bad`` target that shows it failing. The SDC sets
 no slew limit on clock paths, so no clock-slew script is needed.
 
