@@ -161,12 +161,11 @@ set pins_before [net_pins $block]
 # margin.
 set hold_margin 5.0
 global_route -start_incremental
-# Only in the 1,200 MHz grade: the extracted r13 layout had two nets over the
-# slew limit at SS, long wires that the placement estimates had missed, so
-# the electrical repair runs once more on the extracted route.
-if {$::env(ECO_REPAIR_DESIGN)} {
-    repair_design
-}
+# The extracted route can leave a few long wires over the slew limit at SS
+# that the placement estimates missed (two nets on the r13 layout, three pins
+# on the first r19 layout of revision 1.2), so the electrical repair runs
+# once more on the extracted route.
+repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 

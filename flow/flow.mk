@@ -20,7 +20,6 @@ SYNTH_PERIOD_PS ?= 833.3
 CTS_BANKS_AT_LOOP = 1
 CTS_ROOT_OFF_MACROS = 1
 CTS_LATE_LEAVES_UP = 0
-ECO_REPAIR_DESIGN = 1
 # The 2.1 logic is about 10% larger on the same die, so the band reaches two
 # points over the 55% that the plan expects.
 UTIL_BAND ?= 50 57
@@ -35,7 +34,6 @@ SYNTH_PERIOD_PS ?= 937.5
 CTS_BANKS_AT_LOOP = 0
 CTS_ROOT_OFF_MACROS = 0
 CTS_LATE_LEAVES_UP = 1
-ECO_REPAIR_DESIGN = 0
 else
 $(error unknown GRADE '$(GRADE)': 1066 or 1200)
 endif
@@ -49,7 +47,7 @@ RTL_FILES ?= $(shell jq -r '.files[]' $(DESIGN_JSON))
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) TMPDIR=/tmp \
 	RTL_FILES="$(RTL_FILES)" SYNTH_VTS="$(SYNTH_VTS)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
-	PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SDC=$(FLOW_SDC) CTS_BANKS_AT_LOOP=$(CTS_BANKS_AT_LOOP) CTS_ROOT_OFF_MACROS=$(CTS_ROOT_OFF_MACROS) CTS_LATE_LEAVES_UP=$(CTS_LATE_LEAVES_UP) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
+	PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SDC=$(FLOW_SDC) CTS_BANKS_AT_LOOP=$(CTS_BANKS_AT_LOOP) CTS_ROOT_OFF_MACROS=$(CTS_ROOT_OFF_MACROS) CTS_LATE_LEAVES_UP=$(CTS_LATE_LEAVES_UP)
 OPENROAD = openroad -no_init
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl
 CONSTRAINTS = constraints/grade.sdc constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
@@ -170,7 +168,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 
 # TIMING ECO ON THE ROUTED BLOCK
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$(FLOW_SDC) $(ECO_REPAIR_DESIGN),$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call stamp,$(FLOW_SDC),$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.stamp
 	@mkdir -p $(dir $(ROUTE_LOCK))
