@@ -5,22 +5,72 @@ Nantahala-DQL is the dequantizing weight-fragment loader of the matrix unit,
 built as one flat ASAP7 hard macro. The chip carries 128 instances, two in
 each of the 64 compute units. The core runs on ``clk`` at 937.5 ps and the
 register ring on ``ring_clk`` at 5 ns, and the two clocks are asynchronous.
-Measured figures come from run r09, ``make signoff`` on a fresh clone of
-commit e3e481f, and this layout passed sign-off in r09 (release 1.0).
-Revision 1.1 is an ECO of the release 1.0 layout that changes the register
-ring's counters and ``ID`` and nothing at the pins (see Revision 1.1).
-Revision 2.0 runs the same function at 833.3 ps in the same die and pins and
-is signed off as release 2.0 from run r17 (see Revision 2.0, the 1,200 MHz
-grade). Integrate the revision 1.1 views at 937.5 ps and the 2.0 views at
-833.3 ps. Limits are the specification's
+Revision 1.2 at 937.5 ps and revision 2.1 at 833.3 ps (the 1,200 MHz grade)
+are the current designs, two layouts in the die and pins of release 1.0 (see
+Revisions 1.2 and 2.1). Integrate the 1.2 views at 937.5 ps and the 2.1 views
+at 833.3 ps. Figures marked r09 are those of the release 1.0 layout, whose
+die, pins and grid the later revisions keep. Limits are the specification's
 (Nantahala-DQL plan, Nantahala-DQL interface).
+
+Revisions 1.2 and 2.1
+---------------------
+
+Revision 1.2 is revision 1.1 with three repairs, and revision 2.1 is
+revision 2.0 with the same repairs. Each is a new layout from its RTL, built
+by ``make signoff``, which writes the views to
+``build/grade_1066/flow/handoff/`` (1.2) and ``build/grade_1200/flow/handoff/``
+(2.1) with the file names of 1.0. For the integrator they change these:
+
+* A descriptor waits only for the fill beats of its tile that were accepted
+  on or before its own acceptance edge. A stream of fill beats to a tile no
+  longer holds back the descriptors of that tile, as the interface note's
+  ordering table requires.
+* A subnormal scale (exponent 0, fraction ``f`` not 0) is worth
+  ``f/128 * 2^-126``, and its products are rounded like any other, so only a
+  result below 2^-126 flushes to a signed zero (Nantahala-DQL plan, section
+  Numerics).
+* The SRAMs' setup and hold checks carry the 10% derate of their typical
+  view in the constraints, the flow and the SS and FF timing models.
+* Placement, clock tree, netlist, SPEF, GDS and timing models are new.
+
+They keep the die, the pins with their shapes, layers and order (the
+sign-off command's frozen check against the release 1.0 floorplan), the
+supply pins and grid, the registers of revision 1.1 (``ID`` reads 0xD2), the
+resets, the 16 scan chains and each grade's port budgets.
+
+Revision 1.2 passed sign-off in run r19 (runs/r19_repairs.rst). Revision 2.1
+has not been routed and signed off yet, so its views are not ready for
+integration, and the 1,200 MHz figures below are those of release 2.0.
+
+==================================================== =========================
+Figure (r19, revision 1.2)                           Value
+==================================================== =========================
+period of ``clk``                                    937.5 ps
+``clk`` mean arrival at the port registers, SS / TT  288.8 / 224.5 / 190.8 ps
+/ FF
+``clk`` insertion at the flops, SS / TT / FF         325.1 / 255.8 / 221.1 ps (latest)
+``clk`` skew at the flops, SS / TT / FF              53.8 / 44.4 / 40.7 ps
+setup at SS, hold at FF                              +5.8 ps, +5.8 ps
+power (workload, TT)                                 56.07 mW
+current at 0.7 V (TT)                                80.1 mA
+current at 0.63 V (SS), if the same power            89.0 mA
+128 instances at TT                                  7.18 W, 10.25 A
+static drop, VDD and VSS                             1.54% and 1.09%
+cells                                                63,596
+==================================================== =========================
+
+The timing models of revision 1.2 agree with flat timing of the r19 layout
+within 10.7 ps (``make check-models``). The tables of the later sections
+that name r09 are those of the release 1.0 layout. Pins, outline, grid and
+budgets are the same in revision 1.2, while its clock arrivals, model arcs
+and power differ by the figures above.
 
 Revision 1.1
 ------------
 
-Revision 1.1 is made by ``make eco-layout`` on the routed release 1.0
-database, as the specification's rules for a late change require. For the
-integrator it changes these:
+Revision 1.1 was made as an ECO on the routed release 1.0 database, as the
+specification's rules for a late change require, and revision 1.2 keeps its
+function. For the integrator it changed these:
 
 * ``ID`` reads 0xD2 (1.0: 0xD1).
 * A snapshot restarts both counters, so ``ROWS`` and ``STALLS`` give the
@@ -32,31 +82,26 @@ integrator it changes these:
   new. Their figures are in runs/r12_signoff.rst. The models agree with
   flat timing of the ECO layout within 10.1 ps (r12), as those of 1.0 do.
 
-It keeps these: the pins, their order and layers, the outline, the LEF's
+It kept the pins, their order and layers, the outline, the LEF's
 obstructions, the clocks and their tree, the port budgets, the supply pins
-and the power limits. No flop is added or removed, and the scan chains are
-those of 1.0. ``make handoff`` writes the 1.0 views to
-``build/flow/handoff/`` and ``make eco-signoff`` writes the 1.1 views to
-``build/eco/flow/handoff/``, and the model check runs on both.
+and the power limits, and the flops and scan chains of 1.0. At commit
+ae051b0, ``make handoff`` writes the 1.0 views to ``build/flow/handoff/`` and
+``make eco-signoff`` the 1.1 views to ``build/eco/flow/handoff/``.
 
-Revision 2.0, the 1,200 MHz grade
----------------------------------
+The 1,200 MHz grade
+-------------------
 
-Revision 2.0 is the same block at 833.3 ps, for compute units on the 9,600
-MT/s memory. Release 2.0 is the layout of run r17: ``signoff run --release``
-on its configuration gave SIGNOFF PASS with 30 checks, and every own check
-passed on it (runs/r17_release_2_0.rst). Run r18, one ``make signoff`` from
-a fresh clone, rebuilt the same layout byte for byte and signed it off again
-(runs/r18_signoff_all.rst). ``make grade-signoff`` builds it and
-writes its views to ``build/grade_1200/flow/handoff/``, with the same file
-names as 1.0.
+Revision 2.1 is the same block at 833.3 ps, for compute units on the 9,600
+MT/s memory, and replaces release 2.0 (run r17, runs/r17_release_2_0.rst).
+``make grade-signoff`` builds it and writes its views to
+``build/grade_1200/flow/handoff/``, with the same file names as 1.0.
 
 It keeps these: the die, the pins, their shapes, layers and order (the
-sign-off command's frozen check against the release 1.0 database), the
-supply pins and grid, the function and registers of revision 1.1 (``ID``
+sign-off command's frozen check against the release 1.0 floorplan), the
+supply pins and grid, the function and registers of revision 1.2 (``ID``
 reads 0xD2), the resets, the 16 scan chains and the ring clock with its
-budgets. The first row still leaves 9 cycles after a descriptor is accepted,
-7.5 ns at 833.3 ps.
+budgets. The first row leaves 9 cycles after a descriptor is accepted with
+the block idle, 7.5 ns at 833.3 ps.
 
 It changes these. The budgets count, as in 1.0, from the mean clock arrival
 at the port registers, and the delivered SDC carries them as numbers.
@@ -74,7 +119,7 @@ register ring        ``ring_clk`` 2,000           150            2,850
 ==================== ============ =============== ============== =============
 
 ==================================================== =========================
-Figure (r17)                                         Value
+Figure (r17, release 2.0)                            Value
 ==================================================== =========================
 period of ``clk``                                    833.3 ps
 ``clk`` mean insertion at the flops, SS / TT / FF    284.4 / 222.2 / 189.8 ps
@@ -87,10 +132,9 @@ static drop, VDD and VSS                             1.41% and 1.22%
 cells                                                59,123
 ==================================================== =========================
 
-The timing models are new and agree with flat timing of the r17 layout
-within 10.5 ps (``make check-models``), and the netlist, SPEF and GDS are
-new. A compute unit that takes the 2.0 views must be timed against the 2.0
-budgets above and balance its tree to the 2.0 mean arrival.
+The timing models of release 2.0 agreed with flat timing of the r17 layout
+within 10.5 ps (``make check-models``). A compute unit that takes the 2.1 views must be timed against the
+1,200 MHz budgets above and balance its tree to the 2.1 mean arrival.
 
 Outline
 -------
@@ -276,7 +320,8 @@ scan, shift          both, 10 ns  4,000 (40%)     28 and 150     5,972 and
 ==================== ============ =============== ============== =============
 
 Hold uncertainty is 8 ps on both clocks. Outputs are timed into 3.0 fF.
-Sign-off derates cells and nets by 5% early and late, and the SRAMs by 10%.
+Sign-off derates cells and nets by 5% early and late, and the SRAMs' delays
+and timing checks by 10%.
 In shift the other interfaces keep their functional budgets against the 10 ns
 clocks. The input delay of ``scan_en`` in shift is its minimum as well, since
 the tester moves it half a shift period after the clock. ``rst_n``,
@@ -438,8 +483,8 @@ edge ``k``, ``fill_ready``, ``desc_ready`` and ``op_valid`` are low from edge
 ``k+1``, and no transfer happens from edge ``k+2``. After the core leaves
 reset, ``fill_ready`` and ``desc_ready`` stay low until the ring has sent
 ``MODE`` and ``CREDIT`` again and the copy has landed, within 8 ``ring_clk``
-and 6 ``clk`` cycles. The ring sends only once it is out of reset itself, so
-with both resets held the block takes nothing until both have ended.
+cycles plus 6 ``clk`` cycles. The ring sends only once it is out of reset
+itself, so with both resets held the block takes nothing until both have ended.
 
 A core reset may also start while a counter snapshot (a write to ``SNAP``)
 is in flight. The ring then copies zero into ``ROWS`` and ``STALLS`` if the reset starts
@@ -463,10 +508,10 @@ its place in the chain.
 
 ``ring_clk`` must be a free-running 5 ns clock with no phase relation to
 ``clk``. All crossings between the two are inside the block. A write to
-``MODE`` or ``CREDIT`` takes effect in the core within 6 ``ring_clk`` and 6
-``clk`` cycles after its ``DATA`` byte enters the node. ``ring_clk`` clocks
-the ring's 114 scan flops (chain 15) and its reset synchronizer, and its tree
-is short (see the clock pins in the models above).
+``MODE`` or ``CREDIT`` takes effect in the core within 6 ``ring_clk`` cycles
+plus 6 ``clk`` cycles after its ``DATA`` byte enters the node. ``ring_clk``
+clocks the ring's 114 scan flops (chain 15) and its reset synchronizer, and its
+tree is short (see the clock pins in the models above).
 
 Scan
 ----
@@ -585,10 +630,10 @@ electromigration were not judged.
 Estimates and open items
 ------------------------
 
-The layout passed sign-off in r09 and is release 1.0. The sign-off command
-passed 28 checks in the run and found nothing to judge in six (frozen,
-antenna, rebuilt, levels, faults and record); ``signoff run --release`` on the
-same layout passed 29, its record check comparing the 37 recorded figures.
+Revisions 1.2 and 2.1 were judged in r19 (see Revisions 1.2 and 2.1). The
+figures of this section that name r09 are those of release 1.0, whose
+layout passed sign-off in r09 (28 checks, and 29 in ``signoff run
+--release``).
 
 The only failure of r08 is fixed. There the clock pin of
 ``u_out.head[520]_reg``, behind the clock gate ``u_out.g_entry_gate[0]``, had
@@ -601,13 +646,10 @@ pieces of at most 40 um, and in r09 the worst clock-pin slew at TT is
 These rest on estimates:
 
 * The SRAMs have a typical timing view only, which serves SS and FF with a
-  derate of 10% early and late. The worst setup path at SS (+6.4 ps, from
-  ``u_cturn.read_index[3]_reg`` to ``cturn_row_codes[178]_reg/D``) ends on a
-  flop. The worst one into an SRAM has +23.7 ps (from
-  ``cturn_row_format[1]_reg`` to ``u_wbuf.u_bank3.u_macro/addr_in[0]``, our
-  own session with the hand-off SPEF), so the SRAM paths keep 17.3 ps more
-  than the worst path, but their margin still rests on that estimate, and the
-  SS and FF models carry it.
+  derate of 10% early and late on their delays and on their setup and hold
+  checks (55 ps for the view's 50 ps). The margin of every path into an
+  SRAM rests on that estimate, and the SS and FF models carry it. Releases
+  1.0, 1.1 and 2.0 derated the delays only.
 * The SRAM powers are the specification's (3.5 mW for each
   ``fakeram_256x128``, 1.2 mW for each ``fakeram7_256x32``), added by the
   sign-off command to what the kit's SRAM Liberty states. Both enter the
