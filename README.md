@@ -114,7 +114,7 @@ can flip a hold buffer differently from run to run.
 **Revision 1.2** is the layout of run r19 (runs/r19_repairs.rst). The
 sign-off command on `signoff/nantahala_dql_1066.toml` gave SIGNOFF PASS with
 29 checks, and every own check (scan shift, clocks, utilization, Vt mix, SRAM derate, timing models, loop report) and the counters' proof passed on the same layout. Its first layout failed the slew item at SS on
-three pins by 2 to 4 ps, and the ECO stage's electrical repair on the
+three pins by up to 2.4 ps, and the ECO stage's electrical repair on the
 extracted route, now run in both grades, cleared them. `signoff run
 --release` has not been run on it.
 
