@@ -3,6 +3,8 @@ proc stop {message} {
     exit 1
 }
 
+source scripts/corner_liberty.tcl
+
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -35,26 +37,9 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} {
     stop "$database holds no block"
 }
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-    foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-            OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-            SEQ_${vt}_${corner}_nldm_220123.lib] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
-    }
-}
-set macros {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        dict set macros [$inst getName] [$master getName]
-    }
-}
+set macros [read_corner_liberty $platform $corner $block]
 if {[dict size $macros] == 0} {
     stop "$database holds no SRAM"
-}
-foreach master [lsort -unique [dict values $macros]] {
-    read_liberty $platform/lib/NLDM/$master.lib
 }
 
 # CONSTRAINTS
