@@ -38,9 +38,9 @@ sign-off command's frozen check against the release 1.0 floorplan), the
 supply pins and grid, the registers of revision 1.1 (``ID`` reads 0xD2), the
 resets, the 16 scan chains and each grade's port budgets.
 
-Revision 1.2 passed sign-off in run r19 (runs/r19_repairs.rst). Revision 2.1
-has not been routed and signed off yet, so its views are not ready for
-integration, and the 1,200 MHz figures below are those of release 2.0.
+Revision 1.2 passed sign-off in run r19 (runs/r19_repairs.rst) and revision
+2.1 in run r20 (runs/r20_grade_1200.rst). The 1,200 MHz figures are in The
+1,200 MHz grade, below.
 
 ==================================================== =========================
 Figure (r19, revision 1.2)                           Value
@@ -119,22 +119,26 @@ register ring        ``ring_clk`` 2,000           150            2,850
 ==================== ============ =============== ============== =============
 
 ==================================================== =========================
-Figure (r17, release 2.0)                            Value
+Figure (r20, revision 2.1)                           Value
 ==================================================== =========================
 period of ``clk``                                    833.3 ps
-``clk`` mean insertion at the flops, SS / TT / FF    284.4 / 222.2 / 189.8 ps
-``clk`` skew at the flops, SS / TT / FF              56.7 / 45.7 / 45.4 ps
-power (workload, TT)                                 62.77 mW
-current at 0.7 V (TT)                                89.7 mA
-current at 0.63 V (SS), if the same power            99.6 mA
-128 instances at TT                                  8.03 W, 11.5 A
-static drop, VDD and VSS                             1.41% and 1.22%
-cells                                                59,123
+``clk`` mean arrival at the port registers, SS / TT  297.3 / 232.7 / 199.6 ps
+/ FF
+``clk`` insertion at the flops, SS / TT / FF         346.3 / 269.5 / 231.0 ps (latest)
+``clk`` skew at the flops, SS / TT / FF              65.5 / 51.9 / 46.4 ps
+setup at SS, hold at FF                              +17.8 ps, +3.8 ps
+power (workload, TT)                                 63.59 mW
+current at 0.7 V (TT)                                90.8 mA
+current at 0.63 V (SS), if the same power            100.9 mA
+128 instances at TT                                  8.14 W, 11.6 A
+static drop, VDD and VSS                             1.44% and 1.29%
+cells                                                62,505
 ==================================================== =========================
 
-The timing models of release 2.0 agreed with flat timing of the r17 layout
-within 10.5 ps (``make check-models``). A compute unit that takes the 2.1 views must be timed against the
-1,200 MHz budgets above and balance its tree to the 2.1 mean arrival.
+The timing models of revision 2.1 agree with flat timing of the r20 layout
+within 11.3 ps (``make check-models``). A compute unit that takes the 2.1
+views must be timed against the 1,200 MHz budgets above and balance its
+tree to the 2.1 mean arrival.
 
 Outline
 -------
@@ -630,7 +634,8 @@ electromigration were not judged.
 Estimates and open items
 ------------------------
 
-Revisions 1.2 and 2.1 were judged in r19 (see Revisions 1.2 and 2.1). The
+Revision 1.2 was judged in r19 and revision 2.1 in r20 (see Revisions 1.2
+and 2.1). The
 figures of this section that name r09 are those of release 1.0, whose
 layout passed sign-off in r09 (28 checks, and 29 in ``signoff run
 --release``).
@@ -660,14 +665,19 @@ These rest on estimates:
 
 These are thin, or were not signed off or not checked:
 
-* Setup at SS has +6.4 ps of slack and hold at FF +5.2 ps (from
-  ``u_unpack.g_list[3].tag_above[4]_reg`` to
-  ``u_unpack.g_list[1].tag_above[4]_reg/D``). The thinnest hold at a port is
-  +5.9 ps at FF on ``scan_in[12]`` (flat slacks of
-  our model check), so the chip's source of ``scan_in`` must not be clocked
-  ahead of the block's mean arrival, and any change to the layout must be
-  timed again.
-* The latest flop of our clock check is at 343.9 ps at SS, 6.1 ps inside the
+* Revision 1.2 (r19) has +5.8 ps of setup at SS and +5.8 ps of hold at FF,
+  and its latest flop of our clock check is at 325.1 ps at SS.
+* Revision 2.1 (r20) has +17.8 ps of setup at SS and +3.8 ps of hold at FF,
+  from ``scan_in[1]`` to a scan input of the corner-turn, so the chip's
+  source of ``scan_in`` must not be clocked ahead of the block's mean
+  arrival. Its latest flop of our clock check is at 346.3 ps at SS, 3.7 ps
+  inside the specification's 350 ps.
+* In release 1.0 (r09), setup at SS had +6.4 ps of slack and hold at FF
+  +5.2 ps (from ``u_unpack.g_list[3].tag_above[4]_reg`` to
+  ``u_unpack.g_list[1].tag_above[4]_reg/D``). The thinnest hold at a port
+  was +5.9 ps at FF on ``scan_in[12]`` (flat slacks of our model check).
+  Any change to the layout must be timed again.
+* The latest flop of release 1.0 was at 343.9 ps at SS, 6.1 ps inside the
   specification's 350 ps.
 * Capture (``scan_en`` 0 with ``test_mode`` 1) is not a timed mode. The
   sign-off command's crossings check listed the resets' test bypass (559

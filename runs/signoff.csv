@@ -91,19 +91,19 @@ nantahala_dql_1200,bench_sustained_rows,3035
 nantahala_dql_1200,bench_sustained_start_ns,1874
 nantahala_dql_1200,bench_tile_switch_idle_cycles,0
 nantahala_dql_1200,bench_untransposed_to_transposed_idle_cycles,0
-nantahala_dql_1200,cell_area_um2,9951.56
+nantahala_dql_1200,cell_area_um2,10340.9
 nantahala_dql_1200,core_area_um2,31513.6
 nantahala_dql_1200,die_area_um2,33097.5
-nantahala_dql_1200,excepted_endpoints,1780
+nantahala_dql_1200,excepted_endpoints,1852
 nantahala_dql_1200,exceptions,11
-nantahala_dql_1200,hold_slack_ns,0.005486
+nantahala_dql_1200,hold_slack_ns,0.003824
 nantahala_dql_1200,max_delays_ns,10.8333
 nantahala_dql_1200,period_ns,0.8333
-nantahala_dql_1200,power_mw,62.75
-nantahala_dql_1200,setup_slack_ns,0.0216
-nantahala_dql_1200,synth_cells,51590
-nantahala_dql_1200,timed_endpoints,70445
-nantahala_dql_1200,wire_length_um,489272
+nantahala_dql_1200,power_mw,63.5947
+nantahala_dql_1200,setup_slack_ns,0.017752
+nantahala_dql_1200,synth_cells,54300
+nantahala_dql_1200,timed_endpoints,71585
+nantahala_dql_1200,wire_length_um,502860
 nantahala_dql_eco,bench_cycles,5610
 nantahala_dql_eco,bench_descriptors_beyond_credit,1
 nantahala_dql_eco,bench_fill_beats_during_transposed_int8,118
