@@ -476,13 +476,13 @@ syntheses). Run records r01 and r02 in runs/ give the trial figures.
 Speed grade 1,200 MHz
 ---------------------
 
-Revision 2.0 is the function of revision 1.1 at 833.3 ps (1,200 MHz), for
+Revision 2.1 is the function of revision 1.2 at 833.3 ps (1,200 MHz), for
 compute units on the 9,600 MT/s memory. It keeps the die, the pins and their
 order, the SRAMs and their floorplan, and every cycle of the interface: the
 first row still leaves 9 cycles after acceptance and one row a cycle is
 sustained. ``GRADE`` selects the grade in make and in the constraints
-(``constraints/grade.sdc``), and the 2.0 modules are whole files in
-``grade_1200/rtl`` that replace those of the 1.1 RTL.
+(``constraints/grade.sdc``), and its modules are whole files in
+``grade_1200/rtl`` that replace those of the 1.2 RTL.
 
 ==================================================== ======================
 Item                                                 Figure
