@@ -38,8 +38,9 @@ sign-off command's frozen check against the release 1.0 floorplan), the
 supply pins and grid, the registers of revision 1.1 (``ID`` reads 0xD2), the
 resets, the 16 scan chains and each grade's port budgets.
 
-Revision 1.2 passed sign-off in run r19 (runs/r19_repairs.rst) and revision
-2.1 in run r20 (runs/r20_grade_1200.rst). The 1,200 MHz figures are in The
+Revision 1.2 passed sign-off in run r19 (runs/r19_repairs.rst) and
+revision 2.1 in run r21 (runs/r21_signoff_all.rst), the ``make signoff``
+run that built both, 1.2 byte for byte as in r19. The 1,200 MHz figures are in The
 1,200 MHz grade, below.
 
 ==================================================== =========================
@@ -119,23 +120,23 @@ register ring        ``ring_clk`` 2,000           150            2,850
 ==================== ============ =============== ============== =============
 
 ==================================================== =========================
-Figure (r20, revision 2.1)                           Value
+Figure (r21, revision 2.1)                           Value
 ==================================================== =========================
 period of ``clk``                                    833.3 ps
-``clk`` mean arrival at the port registers, SS / TT  297.3 / 232.7 / 199.6 ps
+``clk`` mean arrival at the port registers, SS / TT  298.0 / 233.2 / 200.1 ps
 / FF
-``clk`` insertion at the flops, SS / TT / FF         346.3 / 269.5 / 231.0 ps (latest)
-``clk`` skew at the flops, SS / TT / FF              65.5 / 51.9 / 46.4 ps
-setup at SS, hold at FF                              +17.8 ps, +3.8 ps
-power (workload, TT)                                 63.59 mW
-current at 0.7 V (TT)                                90.8 mA
+``clk`` insertion at the flops, SS / TT / FF         347.1 / 270.2 / 231.6 ps (latest)
+``clk`` skew at the flops, SS / TT / FF              65.6 / 52.0 / 46.6 ps
+setup at SS, hold at FF                              +10.5 ps, +5.7 ps
+power (workload, TT)                                 63.60 mW
+current at 0.7 V (TT)                                90.9 mA
 current at 0.63 V (SS), if the same power            100.9 mA
 128 instances at TT                                  8.14 W, 11.6 A
-static drop, VDD and VSS                             1.44% and 1.29%
+static drop, VDD and VSS                             1.45% and 1.28%
 cells                                                62,505
 ==================================================== =========================
 
-The timing models of revision 2.1 agree with flat timing of the r20 layout
+The timing models of revision 2.1 agree with flat timing of the r21 layout
 within 11.3 ps (``make check-models``). A compute unit that takes the 2.1
 views must be timed against the 1,200 MHz budgets above and balance its
 tree to the 2.1 mean arrival.
@@ -634,7 +635,7 @@ electromigration were not judged.
 Estimates and open items
 ------------------------
 
-Revision 1.2 was judged in r19 and revision 2.1 in r20 (see Revisions 1.2
+Revision 1.2 was judged in r19 and r21 and revision 2.1 in r21 (see Revisions 1.2
 and 2.1). The
 figures of this section that name r09 are those of release 1.0, whose
 layout passed sign-off in r09 (28 checks, and 29 in ``signoff run
@@ -667,11 +668,13 @@ These are thin, or were not signed off or not checked:
 
 * Revision 1.2 (r19) has +5.8 ps of setup at SS and +5.8 ps of hold at FF,
   and its latest flop of our clock check is at 325.1 ps at SS.
-* Revision 2.1 (r20) has +17.8 ps of setup at SS and +3.8 ps of hold at FF,
-  from ``scan_in[1]`` to a scan input of the corner-turn, so the chip's
-  source of ``scan_in`` must not be clocked ahead of the block's mean
-  arrival. Its latest flop of our clock check is at 346.3 ps at SS, 3.7 ps
-  inside the specification's 350 ps.
+* Revision 2.1 (r21) has +10.5 ps of setup at SS and +5.7 ps of hold at FF,
+  from ``u_fill.g_buffer[0].address[3]_reg`` to ``fill_bank_address[3]_reg``.
+  The earlier build of r20 had +3.8 ps of hold at FF from ``scan_in[1]`` to
+  a scan input of the corner-turn, so the chip's source of ``scan_in`` must
+  not be clocked ahead of the block's mean arrival. The latest flop of our
+  clock check is at 347.1 ps at SS, 2.9 ps inside the specification's
+  350 ps.
 * In release 1.0 (r09), setup at SS had +6.4 ps of slack and hold at FF
   +5.2 ps (from ``u_unpack.g_list[3].tag_above[4]_reg`` to
   ``u_unpack.g_list[1].tag_above[4]_reg/D``). The thinnest hold at a port

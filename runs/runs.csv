@@ -20,3 +20,4 @@ r17,2026-12-26,c4b8eb5 (flow) 048ebab (checks),make signoff from a fresh clone t
 r18,2026-12-26,9ff95fa,make signoff from a fresh clone with build/ empty: SIGNOFF PASS on 1.0 (29; record 37 of 37); 2.0 (30; record 37 of 37); 1.1 ECO (30; record 37 of 37); exit 0 after 15049 s,+5.4 (SS; 1.1); +7.3 (SS; 2.0); +8.4 (SS; 1.0),0.0,+4.9 (FF; 1.1); +5.0 (FF; 1.0 and 2.0),0 (global route),0 router; 0 judged DRC on all three,9962.0 (cells; 2.0),59123 placed (2.0),final netlists and DEFs byte-identical to r17; every own check and both proofs pass; memory peak 28 GB (r18_signoff_all.rst)
 r19,2026-12-26,f020672,1.2 from RTL to GDS with its sign-off (SIGNOFF PASS; 29 checks) and own checks; 2.1 through global route only,+5.8 (SS; 1.2); +7.3 (SS; 2.1 global route),0.0,+5.8 (FF; 1.2),0 (global route; both),0 router; 0 judged DRC (1.2),10312.9 (cells; 1.2),63596 placed (1.2),repairs of fill interlock and subnormal scales and SRAM check derate; late clock leaves move up (1.2 tree); electrical repair on the extracted route in both grades after 3 slew pins at SS; 2.1 route not run (r19_repairs.rst)
 r20,2026-12-27,f020672 (flow) eb147c6 (checks),2.1 from the r19 global route through detailed route and ECO to GDS with its sign-off (SIGNOFF PASS; 29 checks) and own checks; --release on 2.1 and 1.2: SIGNOFF PASS (30; record 37 of 37) on both,+17.8 (SS; 2.1),0.0,+3.8 (FF; 2.1),0 (global route),0 router; 0 judged DRC (2.1),10340.9 (cells; 2.1),62505 placed (2.1),routed -16.0 ps at SS closed by 111 threshold swaps in the ECO stage; insertion at most 346.3 ps at SS; models within 11.3 ps (r20_grade_1200.rst)
+r21,2026-12-27,5924a56,make signoff from a fresh clone with build/ empty: SIGNOFF PASS on 1.2 (30; record 37 of 37) and 2.1 (30; record 37 of 37) with every own check and both proofs; exit 0 after 24180 s,+5.8 (SS; 1.2); +10.5 (SS; 2.1),0.0,+5.8 (FF; 1.2); +5.7 (FF; 2.1),0 (global route),0 router; 0 judged DRC (both),10312.9 (1.2); 10340.9 (2.1),63596 (1.2); 62505 (2.1),1.2 byte-identical to r19; 2.1 differs from r20 from the tree stage mirroring on; insertion at most 347.1 ps at SS on 2.1 (r21_signoff_all.rst)

@@ -19,8 +19,8 @@ the west side, scale banks beside them, lanes against the east edge.
 
 | Revision | What it is | Layout from | Verdict |
 | --- | --- | --- | --- |
-| 1.2 | revision 1.1 with the fill interlock, subnormal scales and SRAM check derate repaired, at 937.5 ps | commit f020672, run r19 (runs/r19_repairs.rst) | SIGNOFF PASS (release run, r20); every own check and the counters' proof pass |
-| 2.1 | revision 2.0 with the same repairs, at 833.3 ps (1,200 MHz), from `grade_1200/rtl` | commit f020672, runs r19 and r20 (runs/r20_grade_1200.rst) | SIGNOFF PASS (release run, r20); every own check and the counters' proof pass |
+| 1.2 | revision 1.1 with the fill interlock, subnormal scales and SRAM check derate repaired, at 937.5 ps | commit f020672, run r19 (runs/r19_repairs.rst), rebuilt byte for byte by `make signoff` in r21 | SIGNOFF PASS (release run, r20; `make signoff`, r21); every own check and the counters' proof pass |
+| 2.1 | revision 2.0 with the same repairs, at 833.3 ps (1,200 MHz), from `grade_1200/rtl` | commit 5924a56, `make signoff` in run r21 (runs/r21_signoff_all.rst); an earlier build in r19 and r20 | SIGNOFF PASS (`make signoff`, r21; release run on the r20 build); every own check and the counters' proof pass |
 | 2.0 | the function of 1.1 at 833.3 ps | commit c4b8eb5, run r17 (runs/r17_release_2_0.rst) | SIGNOFF PASS (release run), superseded by 2.1 |
 | 1.1 | the ring's interval counters restart at each snapshot and stop at 0xFFFF_FFFF, `ID` reads 0xD2; an ECO on the routed 1.0 database | commit a17dbf8, run r12 (runs/r12_signoff.rst) | SIGNOFF PASS (release run), superseded by 1.2 |
 | 1.0 | the first signed-off layout | commit e3e481f, run r09 (runs/r09_signoff.rst) | SIGNOFF PASS (release run), superseded by 1.2 |
@@ -93,8 +93,9 @@ adds a 2.16 um margin on every side.
 
 Revision 2.1 is held to the same targets with the 1,200 MHz grade's period
 and budgets (signoff/nantahala_dql_1200.limits.toml). Every figure comes
-from run r20 (runs/r20_grade_1200.rst): the sign-off command on
-`signoff/nantahala_dql_1200.toml` and our own checks on the same layout.
+from run r21 (runs/r21_signoff_all.rst), the `make signoff` build: the
+sign-off command on `signoff/nantahala_dql_1200.toml` and our own checks on
+the same layout.
 Rows that the 1.2 table answers alike (bit-exact rows, full scan, clock
 gating, outline, layers, the ring clock) are left out.
 
@@ -104,16 +105,16 @@ gating, outline, layers, the ring clock) are left out.
 | first row at most 10 cycles after acceptance with the block idle | 9 cycles at every alignment |
 | mutants (85% of 30, 70% of 20 in control) | 100% and 95%, by the design's own bench alone |
 | coverage 90% of lines and branches | 100% of lines, 99.62% of branches, by the design's own bench alone |
-| core clock 833.3 ps met at SS with 5% OCV | setup +17.8 ps at SS, +136.6 at TT, +194.2 at FF (func); shift +4194.6 ps at SS |
-| hold met at FF (and SS), 8 ps uncertainty | +3.8 ps at FF, +6.6 at TT, +6.5 at SS, both modes |
+| core clock 833.3 ps met at SS with 5% OCV | setup +10.5 ps at SS, +136.4 at TT, +194.0 at FF (func); shift +4195.7 ps at SS |
+| hold met at FF (and SS), 8 ps uncertainty | +5.7 ps at FF, +7.3 at TT, +6.9 at SS, both modes |
 | SRAM setup and hold checks derated by 10% | every SRAM input at 55.00 ps of setup at SS and of hold at FF, 636 ends each (own check) |
-| window loop closed with no exception | engine part +110.6 ps, bank part +44.4 ps at SS; closed at TT and FF (loop report) |
-| clock skew 80 ps, insertion 350 ps from the corner pin | skew 65.5 / 51.9 / 46.4 ps at SS / TT / FF; insertion at most 346.3 / 269.5 / 231.0 ps (own check, nominal) |
-| clock-pin slew 60 ps | 42.9 ps |
+| window loop closed with no exception | engine part +110.5 ps, bank part +43.6 ps at SS; closed at TT and FF (loop report) |
+| clock skew 80 ps, insertion 350 ps from the corner pin | skew 65.6 / 52.0 / 46.6 ps at SS / TT / FF; insertion at most 347.1 / 270.2 / 231.6 ps (own check, nominal) |
+| clock-pin slew 60 ps | 43.9 ps |
 | port registers within 5% of the period of the mean arrival | 25.0 ps at most at SS, of 41.7 |
 | SLVT at most 25% of cells | 3.6% |
 | utilization, pins and outline of release 1.0 | 53.42% after routing; 0 changes in pins, pin order and outline (sign-off frozen check) |
-| static IR drop 2% per rail | 1.44% on VDD, 1.29% on VSS (estimate: SRAM power from the specification) |
+| static IR drop 2% per rail | 1.45% on VDD, 1.28% on VSS (estimate: SRAM power from the specification) |
 | DRC and LVS | 0 judged DRC markers on 69 of 345 windows; LVS passes; 0 router violations |
 | GDS, LEF, netlist, SPEF, SDC, SS and FF timing models | written to `build/grade_1200/flow/handoff`; models within 11.3 ps of flat timing over 3,072 port slacks (own check, 12 ps allowed) |
 | counters exact at every snapshot | 12 properties proved on the 2.1 ring (`make grade-proof`) |
@@ -122,30 +123,36 @@ gating, outline, layers, the ring clock) are left out.
 
 The flow runs each grade on a pinned thread count (8 for 937.5 ps, 7 for
 833.3 ps). On this machine, two fresh clones of the same flow files gave
-byte-identical final netlists and DEFs for every layout they built (r11
-and r12 for release 1.0, r17 and r18 for all three released layouts;
-runs/repeatability.rst, runs/r18_signoff_all.rst). The 1.2 layout (r19) and
-the 2.1 layout (r19 and r20) have been built once. The tree stage's
-mirroring pass in the installed OpenROAD can flip a hold buffer differently
-from run to run.
+byte-identical final netlists and DEFs for every released layout (r11 and
+r12 for release 1.0, r17 and r18 for 1.0, 1.1 and 2.0), and run r21
+rebuilt the 1.2 layout of r19 byte for byte (netlist, DEF and database; the
+GDS apart from its dates). The tree stage's mirroring pass in the installed
+OpenROAD can flip other cells from run to run. In r21 it flipped a flop of
+the 2.1 layout the other way, global route then numbered 13 hold buffers
+in another order, and the 2.1 layout came out different from r20's, with
+7.3 ps less setup slack at SS and 1.9 ps more hold slack at FF
+(runs/r21_signoff_all.rst).
 
 ## Status
 
-**Revision 1.2** is the layout of run r19 (runs/r19_repairs.rst). The
-sign-off command on `signoff/nantahala_dql_1066.toml` gave SIGNOFF PASS with
-29 checks, and every own check (scan shift, clocks, utilization, Vt mix,
+`make signoff` from a fresh clone with `build/` empty (run r21,
+runs/r21_signoff_all.rst) gave SIGNOFF PASS on both revisions (30 checks
+each, `record` 37 of 37), and every own check and both counters' proofs
+passed. It exited 0 after 6.7 hours.
+
+**Revision 1.2** is the layout of run r19 (runs/r19_repairs.rst), which
+r21 built again byte for byte. The sign-off command on
+`signoff/nantahala_dql_1066.toml` gave SIGNOFF PASS with 29 checks in r19,
+and every own check (scan shift, clocks, utilization, Vt mix,
 SRAM derate, timing models, loop report) and the counters' proof passed on
 the same layout. Its first layout failed the slew item at SS on three pins
 by up to 2.4 ps, and the ECO stage's electrical repair on the extracted
 route, now run in both grades, cleared them.
 
-**Revision 2.1** is the layout of runs r19 and r20
-(runs/r20_grade_1200.rst). The sign-off command on
-`signoff/nantahala_dql_1200.toml` gave SIGNOFF PASS with 29 checks, and
-every own check and the 2.1 counters' proof passed on the same layout.
-
-`signoff run --release` gave SIGNOFF PASS on both (30 checks each, `record`
-37 of 37) in run r20.
+**Revision 2.1** is the layout of run r21. The earlier build of runs r19
+and r20 (runs/r20_grade_1200.rst) also passed, with setup +17.8 ps at SS
+and hold +3.8 ps at FF, and `signoff run --release` gave SIGNOFF PASS on it
+and on 1.2 (30 checks each, `record` 37 of 37) in run r20.
 
 **Releases 1.0, 1.1 and 2.0** stay as released at their commits and are
 superseded by 1.2 and 2.1. The pending list (`signoff/pending`) is empty.
@@ -154,8 +161,8 @@ Thin, resting on estimates, or not done:
 
 * Revision 1.2: setup at SS has +5.8 ps and hold at FF +5.8 ps (+5.2 ps
   at SS, on a scan input).
-* Revision 2.1: hold at FF has +3.8 ps, on a scan input, and the latest
-  flop at SS is 3.7 ps inside the 350 ps insertion limit.
+* Revision 2.1: hold at FF has +5.7 ps and setup at SS +10.5 ps, and the
+  latest flop at SS is 2.9 ps inside the 350 ps insertion limit.
 * Hold inside the block alone is thin at FF. Timed flat inside a top, with
   the top's wires at the pins and the top's clock tree, a
   register-to-register hold path inside the block can read several
@@ -185,8 +192,9 @@ Thin, resting on estimates, or not done:
   tell a repaired revision from a released one by the register.
 * Releases 1.0, 1.1 and 2.0 were not timed again with the SRAM checks
   derated.
-* The clock tree's mirroring pass in the installed OpenROAD can flip a hold
-  buffer differently from run to run (runs/repeatability.rst).
+* The clock tree's mirroring pass in the installed OpenROAD can flip cells
+  differently from run to run (runs/repeatability.rst), so a rebuild of 2.1
+  gives a slightly different layout (runs/r21_signoff_all.rst).
 
 ## Tools
 
